@@ -82,22 +82,27 @@ SDC_FILES := $(sort $(SDC_FILE) $(wildcard flow/*.sdc))
 STITCH_INPUTS := flow/stitch.tcl flow/lib.tcl $(BUILD_DIR)/place/pdec.odb $(LIBRARIES)
 CTS_INPUTS := flow/cts.tcl flow/clock_report.tcl flow/lib.tcl $(BUILD_DIR)/stitch/pdec.odb $(LIBRARIES) \
   $(KIT_FAST_LIBERTY) $(SDC_FILES)
-ROUTE_INPUTS := flow/route.tcl flow/lib.tcl $(BUILD_DIR)/cts/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
+GROUTE_INPUTS := flow/groute.tcl flow/lib.tcl $(BUILD_DIR)/cts/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
+ROUTE_INPUTS := flow/route.tcl flow/lib.tcl $(BUILD_DIR)/groute/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
 FINAL_INPUTS := flow/finish.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/route/pdec.odb $(LIBRARIES) \
   $(KIT_FAST_LIBERTY) $(SDC_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
   $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
-# Detailed routing is the longest step. More threads suit only an otherwise idle machine.
-ROUTE_THREADS ?= 4
+# Detailed routing is the longest step and runs on eight threads; the other stages run on four. The router's
+# result depends on its thread count, so a rebuild keeps these figures.
+ROUTE_THREADS ?= 8
 
-.PHONY: stitch cts route final
+.PHONY: stitch cts groute route final
 stitch: place
 	$(call run_stage,stitch,$(STITCH_INPUTS),$(OPENROAD) flow/stitch.tcl)
 
 cts: stitch
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl)
 
-route: cts
+groute: cts
+	$(call run_stage,groute,$(GROUTE_INPUTS),$(OPENROAD) flow/groute.tcl)
+
+route: groute
 	$(call run_stage,route,$(ROUTE_INPUTS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl)
 
 final: route

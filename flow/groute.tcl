@@ -1,0 +1,95 @@
+source [file dirname [info script]]/lib.tcl
+set flavours {L R SL}
+set output $::env(BUILD_DIR)/groute
+file mkdir $output
+set started [clock seconds]
+
+# LIBRARIES
+suppress_message STA 1212
+# Some fast-corner XOR arcs have no slow-corner twin in the kit, harmless for these cells
+suppress_message STA 1111
+define_corners slow fast
+foreach file [lef_files $flavours] {
+  read_lef $file
+}
+foreach corner {slow fast} view {SS FF} {
+  foreach file [liberty_files $view $flavours] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(BUILD_DIR)/cts/pdec.odb
+set_parasitics
+set ::clock_tree_built 1
+read_sdc [file dirname [info script]]/pdec_func.sdc
+set block [ord::get_db_block]
+
+proc timing_figures {label} {
+  global output
+  set report [open $output/timing.txt a]
+  foreach corner {slow fast} {
+    puts $report [format "%-22s %-5s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" \
+      $label $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  close $report
+  puts [exec tail -n 2 $output/timing.txt]
+}
+file delete $output/timing.txt
+
+# GLOBAL ROUTE
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+tee -file $output/global_route.log {
+  global_route -congestion_iterations 30 -congestion_report_file $output/congestion.rpt -allow_congestion -verbose
+}
+
+# Repair from the global route's wires. Its estimate of the long nets is worse than placement's (setup -86 ps
+# at SS against +2), so setup and hold are repaired once more and the incremental router takes the changed nets.
+estimate_parasitics -global_routing
+timing_figures "global route"
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+tee -append -file $output/global_route.log {
+  global_route -end_incremental -congestion_report_file $output/congestion.rpt -verbose
+}
+global_connect
+estimate_parasitics -global_routing
+timing_figures "global route repaired"
+
+# The router's last congestion table goes to overflow.txt. Its last line holds the total overflow.
+set overflow ""
+set table {}
+foreach line [split [exec cat $output/global_route.log] \n] {
+  if {[string match *GRT-0096* $line]} {
+    set table [list $line]
+    set overflow ""
+  } elseif {[llength $table] && $overflow eq ""} {
+    lappend table $line
+    if {[regexp {^Total\s} $line]} {
+      set overflow [lindex $line end]
+    }
+  }
+}
+if {![string is integer -strict $overflow]} {
+  error "groute: no overflow figure in the global route log"
+}
+set congestion [open $output/overflow.txt w]
+puts $congestion [join $table \n]
+puts $congestion "\nglobal route overflow  $overflow"
+close $congestion
+
+# Detailed routing starts only from a clean global route with timing nearly met, since it neither removes
+# overflow nor recovers slack.
+if {$overflow != 0} {
+  error "groute: global route left an overflow of $overflow, see $output/congestion.rpt"
+}
+set setup_floor -50.0
+set hold_floor -15.0
+if {[sta::worst_slack -max -corner slow] < $setup_floor || [sta::worst_slack -min -corner fast] < $hold_floor} {
+  error "groute: timing at global route is beyond setup $setup_floor ps or hold $hold_floor ps, see $output/timing.txt"
+}
+
+save_stage groute
