@@ -103,3 +103,29 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
      - None in the trial. The fork step's select is also the limiting path, so it is the first target of an area
        reduction.
      - Run trial-placement; synthesis cell count by unit.
+   * - DR12
+     - Second reading, ring. The core is held in reset while the host loads the schedule. The first commit waits
+       on the handshake and the second was dropped. SCHED_ADDR still advanced, so the entry after it landed one
+       address early and the block decoded later read a stale entry. Only the ERRORS count showed it.
+     - high
+     - A refused commit now changes nothing but the count, and SCHED_ADDR holds. The host reads SCHED_ADDR, or
+       waits for STATUS bit 4, and repeats the write.
+     - Bench runs reset_core (two commits during a core reset, the second repeated after it) and ring (commits to
+       192 to 255).
+   * - DR13
+     - Second reading, streams. A core reset after 40 of 128 LLR beats, or after 5 of 16 output beats, leaves the
+       demapper and the output receiver without an agreed block boundary. The plan promised a rule for the first
+       transfer after reset but not who restores the framing.
+     - medium
+     - The interface rule: a core reset aborts the open block on both streams, and the SoC flushes the LLR source
+       and the output receiver during the reset. The next LLR beat is a descriptor and the next output beat a
+       header.
+     - Bench run reset_core (reset in mid-input, and after half of a block's output beats).
+   * - DR14
+     - Second reading, PC bits. A 14-bit payload with CRC6 (K = 20) at E = 300 has E - K + 3 = 283 > 192. The
+       plan gave it four PC bits, 24 non-frozen positions, where TS 38.212 has three and 23. This is DR9 found
+       again from the plan text.
+     - high
+     - Already fixed by DR9. The positions of this case are checked against values worked out by hand from the
+       standard's rule.
+     - Model test of the PC rule (positions 231, 248 and 252 for N = 256); bench run pc.

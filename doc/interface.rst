@@ -279,7 +279,8 @@ So the four decoders on the SoC need no strap pins.
    * - 0x20
      - SCHED_HIGH
      - read, write
-     - bits 63:32; a write commits the entry to SCHED_ADDR, then SCHED_ADDR is incremented
+     - bits 63:32. A write commits the entry to SCHED_ADDR, and SCHED_ADDR is incremented when the commit is
+       taken
    * - 0x24
      - ID
      - read
@@ -298,13 +299,16 @@ Where requests meet
   waits for a cycle in which the decoder neither reads nor writes it. The decoder reads each entry once, when it
   reaches that node, so a commit to an entry of the block in flight takes effect for that block only if it lands
   before the entry is read. The order is free otherwise.
-- A commit to an address from 192 to 255 is ignored and counted as a dropped ring write.
-- A commit while the previous commit is still crossing to the core is dropped and counted. One crossing takes
-  about six ``ring_clk`` cycles, so commits in back-to-back packets are not dropped while the decoder leaves the
-  schedule memory free. SCHED_ADDR advances on every write to SCHED_HIGH, so a dropped entry leaves a hole.
+- A commit to an address from 192 to 255 is refused and counted as a dropped ring write.
+- A commit while the previous commit is still crossing to the core is refused and counted. One crossing takes
+  about six ``ring_clk`` cycles, so commits in back-to-back packets are not refused while the decoder leaves the
+  schedule memory free.
+- A refused commit changes nothing but the count. SCHED_ADDR keeps its value, so the host sees the refusal by
+  reading SCHED_ADDR (or ERRORS bits 23:16) and writes SCHED_HIGH again. A host that waits for STATUS bit 4 to
+  clear before each commit is never refused.
 - A ring access during a core reset completes once the core leaves reset, because the handshake is repeated from the
-  start. Schedule commits are idempotent, so a repeated one is harmless. Snapshots read during a core reset hold
-  the values from before it.
+  start. Schedule commits are idempotent, so a repeated one is harmless. Only one commit can wait, so the next is
+  refused until the core is out of reset. Snapshots read during a core reset hold the values from before it.
 - An input block and the previous block's output never share a buffer. With both channel buffers full,
   ``llr_ready`` stays low until the decoder finishes a block.
 - Output back-pressure holds the decoder in its output phase. The next block starts when the last beat has been
@@ -326,7 +330,7 @@ working.
      - Every core register is reset. The block in flight and any buffered input are lost. ``llr_ready`` and
        ``dec_valid`` are 0 from the first edge at which the synchronized reset is seen until it ends. Counters and
        ERRORS bits 15:0 are cleared.
-     - Runs on. Reads return the last snapshot, and commits wait.
+     - Runs on. Reads return the last snapshot. One commit waits and later ones are refused.
    * - ``core_rst_n`` released
      - ``llr_ready`` is 0 in the first cycle after the synchronized reset ends, so a descriptor offered then is
        held, and it rises in the second cycle. The held descriptor is then transferred and decoded. The node
@@ -340,6 +344,11 @@ working.
      - The first valid byte after the synchronized reset ends is byte 0 of a packet.
 
 The synchronizers add two cycles of their own clock to the start and to the end of each reset.
+
+A core reset aborts the open block on both streams, and the block does not resume. The SoC must flush the LLR
+source and the output receiver while the core is in reset, so that the first LLR beat after the reset is a
+descriptor and the first output beat is a header. A block cut by the reset is lost, whether in its input or in its
+output, and is sent again. The decoder never completes a partial block with ``llr_last`` or ``dec_last``.
 
 Cycle count
 -----------

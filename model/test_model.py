@@ -314,6 +314,10 @@ def test_pc_rule():
                 chosen = [index for index in rest if code.pc_mask[index]]
                 assert len(chosen) == 1 and bin(chosen[0]).count("1") == lightest
                 assert chosen[0] == [index for index in rest if bin(index).count("1") == lightest][-1]
+    # A 14-bit payload with CRC6 at E = 300 has 23 non-frozen bits. The positions were worked out by hand from
+    # the reliability sequence: the two least reliable of the 23, then the most reliable of weight 6 in the rest.
+    code = schedule.PolarCode(256, 20, CRC_6, 300)
+    assert sum(code.info_mask) == 23 and code.pc_positions == [231, 248, 252]
     for info_bits, e, size in ((512, 1024, 1024), (20, 64, 64), (20, 70, 64), (20, 300, 256), (12, 32, 32)):
         assert schedule.standard_size(info_bits, e) == size, (info_bits, e)
     for info_bits in range(18, 26):

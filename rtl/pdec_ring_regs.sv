@@ -40,8 +40,8 @@ module pdec_ring_regs
   logic commit_done;
   logic control_done;
 
-  // A commit is dropped while the previous one is still crossing, or when it targets the fork trace area.
-  // SCHED_ADDR advances either way.
+  // A commit is refused while the previous one is still crossing, or when it targets the fork trace area. A
+  // refused commit is only counted, and SCHED_ADDR holds, so that the host can see it and write SCHED_HIGH again.
   assign commit_accepted = (!sched_pending || commit_done) && sched_address < 8'(SCHED_CODE_LIMIT);
 
   always_ff @(posedge clk) begin
@@ -74,8 +74,8 @@ module pdec_ring_regs
           end
           REG_SCHED_HIGH: begin
             sched_high <= write_data;
-            sched_address <= sched_address + 8'd1;
             if (commit_accepted) begin
+              sched_address <= sched_address + 8'd1;
               sched_pending <= 1'b1;
             end else if (ring_drops != 8'hFF) begin
               ring_drops <= ring_drops + 8'd1;
