@@ -18,6 +18,10 @@ HALO_UM = 2.0
 ORIENTATIONS = {"R0": "N", "MY": "FN"}
 PIN_SIDES = [("llr_", "west"), ("dec_", "east"), ("ring_", "north"), ("core_", "north"), ("scan_", "north"), ("test_mode", "north")]
 
+# THRESHOLD VOLTAGE
+SLVT_SHARE_PCT = 32.0
+UNCOUNTED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
 # ROUTING
 TOP_METAL = 7
 ABOVE_TOP = re.compile(r"\b(M([89]|\d{2,})|V([789]|\d{2,})|Pad)\b")
@@ -109,6 +113,26 @@ def check_outline(checks, block, floorplan_block):
                   f"in {core.area() / 1e6:.1f} um2 (target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g})")
     if scan:
         checks.note("utilization", f"the floorplan database already holds {scan} scan flops, which are counted as they are")
+
+
+# THRESHOLD VOLTAGE
+def check_slvt(checks, block):
+    flavours = {}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if not is_logic(inst.getMaster()) or UNCOUNTED_CELLS.match(name):
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", name)
+        flavour = match[1] if match else "unknown"
+        flavours[flavour] = flavours.get(flavour, 0) + 1
+    total = sum(flavours.values())
+    if not total or "unknown" in flavours:
+        checks.result("slvt", False, "no standard cell counted" if not total else f"{flavours['unknown']} cells of no known flavour")
+        return
+    share = 100.0 * flavours.get("SL", 0) / total
+    checks.result("slvt", share <= SLVT_SHARE_PCT,
+                  f"{flavours.get('SL', 0)} SLVT of {total} cells, {share:.1f}% (at most {SLVT_SHARE_PCT:g}%); "
+                  f"LVT {flavours.get('L', 0)}, RVT {flavours.get('R', 0)}; taps, fill and decap not counted")
 
 
 # MACROS
@@ -433,6 +457,7 @@ def main():
     tech = db.getTech()
     checks = Checks()
     check_outline(checks, block, floorplan_block)
+    check_slvt(checks, block)
     check_macros(checks, tech, block)
     check_supply(checks, block)
     check_pins(checks, block)
