@@ -21,6 +21,20 @@ read_db $::env(BUILD_DIR)/route/pdec.odb
 set_parasitics
 set block [ord::get_db_block]
 
+# DATABASE AND NETLIST
+# The database and the DEF are written ahead of extraction, because extract_parasitics drops the router's
+# patches. Fill, decap and tap cells have no logic and stay out of the netlist.
+save_stage final
+set physical_only {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    lappend physical_only $master
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $output/pdec.v
+write_def $output/pdec.def
+
 # PARASITICS
 # One rule set serves both corners. The SPEF is read into each corner, since a single read leaves the fast
 # corner on the slow corner's values.
@@ -66,19 +80,6 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
     > $output/shift_$corner.hold.txt
 }
-
-# DATABASE AND NETLIST
-# Fill, decap and tap cells have no logic and stay out of the netlist.
-save_stage final
-set physical_only {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
-    lappend physical_only $master
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $output/pdec.v
-write_def $output/pdec.def
 
 # GDS
 # The kit's KLayout technology names its LEF relative to the DEF, so a copy names the seven-layer technology
