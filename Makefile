@@ -84,7 +84,8 @@ CTS_INPUTS := flow/cts.tcl flow/clock_report.tcl flow/lib.tcl $(BUILD_DIR)/stitc
   $(KIT_FAST_LIBERTY) $(SDC_FILES)
 GROUTE_INPUTS := flow/groute.tcl flow/lib.tcl $(BUILD_DIR)/cts/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
 ROUTE_INPUTS := flow/route.tcl flow/lib.tcl $(BUILD_DIR)/groute/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
-FINAL_INPUTS := flow/finish.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/route/pdec.odb $(LIBRARIES) \
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/lib.tcl $(BUILD_DIR)/route/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
+FINAL_INPUTS := flow/finish.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/eco/pdec.odb $(LIBRARIES) \
   $(KIT_FAST_LIBERTY) $(SDC_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
   $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
@@ -92,7 +93,7 @@ FINAL_INPUTS := flow/finish.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/r
 # result depends on its thread count, so a rebuild keeps these figures.
 ROUTE_THREADS ?= 8
 
-.PHONY: stitch cts groute route final
+.PHONY: stitch cts groute route eco final
 stitch: place
 	$(call run_stage,stitch,$(STITCH_INPUTS),$(OPENROAD) flow/stitch.tcl)
 
@@ -105,15 +106,34 @@ groute: cts
 route: groute
 	$(call run_stage,route,$(ROUTE_INPUTS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl)
 
-final: route
+# The last timing misses are repaired on the routed database, from its own extraction.
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),EXTRACT_DB=$(BUILD_DIR)/route/pdec.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/routed.spef $(OPENROAD) flow/extract.tcl && openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl)
+
+final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/finish.tcl)
 
 # SCAN FLUSH
 .PHONY: scan_flush
-scan_flush: stitch
-	$(call run_stage,scan_flush,tests/scan/run_flush.sh tests/scan/scan_flush.cpp tests/scan/clock_gate_model.v $(BUILD_DIR)/stitch/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(KIT_LIBERTY),tests/scan/run_flush.sh $(BUILD_DIR)/stitch/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(BUILD_DIR)/scan_flush)
+scan_flush: final
+	$(call run_stage,scan_flush,tests/scan/run_flush.sh tests/scan/scan_flush.cpp tests/scan/clock_gate_model.v $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(KIT_LIBERTY),tests/scan/run_flush.sh $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(BUILD_DIR)/scan_flush)
 
 # RESET SIMULATION
 .PHONY: reset
 reset: synth
 	$(call run_stage,reset,tests/reset/run_reset_sim.sh tests/reset/reset_tb.v tests/scan/clock_gate_model.v $(wildcard rtl/macros/*.sv) $(BUILD_DIR)/synth/pdec.v $(KIT_LIBERTY),tests/reset/run_reset_sim.sh $(BUILD_DIR)/synth/pdec.v $(BUILD_DIR)/reset/sim)
+
+# FLOORPLAN, SCAN AND SLVT CHECK OF THE FINAL DATABASE
+.PHONY: final_check
+final_check: final
+	openroad -python -exit flow/check_floorplan.py $(BUILD_DIR)/final/pdec.odb --floorplan $(BUILD_DIR)/floorplan/pdec.odb \
+	  --tech-lef $(BUILD_DIR)/platform/asap7_tech_1x_201209.lef
+
+# SIGN-OFF
+# The whole sign-off run and our own checks, each from its own stage, so that make rebuilds every result.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/full
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff: final scan_flush reset final_check
+	signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)

@@ -17,7 +17,7 @@ foreach corner {slow fast} view {SS FF} {
     read_liberty -corner $corner $file
   }
 }
-read_db $::env(BUILD_DIR)/route/pdec.odb
+read_db $::env(BUILD_DIR)/eco/pdec.odb
 set_parasitics
 set block [ord::get_db_block]
 
