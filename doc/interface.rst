@@ -255,7 +255,8 @@ So the four decoders on the SoC need no strap pins.
    * - 0x08
      - ERRORS
      - read
-     - bits 7:0 dropped input blocks, 15:8 schedule errors, 23:16 dropped ring writes; each count saturates at 255
+     - bits 7:0 dropped input blocks, 15:8 schedule errors, 23:16 dropped ring writes; each count saturates at 255.
+       A malformed block whose schedule error is found while it arrives counts in bits 7:0 and in bits 15:8
    * - 0x0C
      - BLOCKS_IN
      - read
@@ -338,7 +339,8 @@ working.
      - A waiting commit completes.
    * - ``ring_rst_n`` low
      - Decoding and both streams run on. CTRL.enable returns to 1.
-     - ``ring_out_valid`` is 0 and input bytes are ignored. Ring registers return to their reset values.
+     - ``ring_out_valid`` is 0 and input bytes are ignored. Ring registers return to their reset values, and a
+       commit still crossing to the core is lost.
    * - ``ring_rst_n`` released
      - No effect.
      - The first valid byte after the synchronized reset ends is byte 0 of a packet.

@@ -451,3 +451,52 @@ sustained decoding. Idle means that the root gate is closed, so only the input u
 gate logic switch. The testbench's workload run prints the start and end of its sustained and idle windows, and
 power is measured over each. For IR analysis the macros count as 1.5 mW (64x64), 2.0 mW (128x64) and 2.5 mW
 (256x64), which are estimates, and the limit is 2.5% of the supply on each rail.
+
+Coverage holes
+--------------
+
+The bench runs reach every line and branch of the RTL except four points that no legal input can reach. The
+table answers each point that the coverage check has left open, by the run that now reaches it or by the reason
+why none can.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Answer
+   * - ``pdec_dispatch``, state RELEASE
+     - Run ``malformed``. Blocks of N = 1,024 with start address 200 enter an idle decoder, so the schedule error
+       is found while the block still arrives. One block is then completed, one ends early with ``llr_last`` and
+       one lacks it. The two malformed ones count as dropped blocks and as schedule errors.
+   * - ``pdec_dispatch``, SETTLE waiting for a busy decoder
+     - Unreachable. SETTLE follows the pulse of ``blk_done``, of a schedule error or of the small decoder's
+       ``done``, and each decoder drops ``busy`` in the edge that gives its pulse, so SETTLE lasts one cycle.
+   * - ``pdec_handshake``, request withdrawn in ACTION
+     - Run ``reset_ring``. The trace-back of a code with 128 forking nodes holds the schedule port for 72 cycles.
+       In three tries a commit reaches the core inside it and a ring reset withdraws the request. The block still
+       decodes, the ring registers read their reset values, STATUS bit 4 clears and the next commit is taken.
+   * - ``pdec_path_check``, default PC rotation
+     - Unreachable. The path manager sets the rotation to 1, 2, 4 or 3 from the low two bits of the node stage,
+       since a node size modulo 5 is never 0.
+   * - ``pdec_path_crossbar`` and ``pdec_stage_store``, flop stage 1
+     - Runs ``malformed`` and ``reset_ring``. The code has 128 one-leaf rate-1 nodes and a 128-leaf rate-0 node,
+       and the LLRs carry the signs of a random codeword, which must come out unchanged.
+   * - ``pdec_path_manager``, metric saturation
+     - Unreachable. A metric adds at most one LLR magnitude per leaf, so it stays at or below 127 x 1,024 =
+       130,048, and a metric plus the 10-bit addend stays below 2^18.
+   * - ``pdec_ring_regs``, dropped ring writes at 255
+     - Run ``ring``. Refused commits to address 200 go on until 260 have been refused, and ERRORS bits 23:16 then
+       read 255 with SCHED_ADDR still at 200.
+   * - ``pdec_sched_ctrl``, 129th forking node
+     - Run ``malformed``. The code of 128 forking nodes above decodes, and with its last node changed to a
+       128-leaf REP node the next block is a schedule error.
+   * - ``pdec_sched_ctrl``, descent ending before the next entry
+     - Unreachable, with no margin. The next entry is checked four cycles after a node is armed, and the armed
+       node's descent takes at least as long: one cycle for the previous node's decision and three for a g step
+       on the flop stages. A faster decision or a slower fetch would reach this branch.
+   * - ``pdec_sched_ctrl``, K differs from the code
+     - Run ``malformed``. A 32-leaf SPC code carries 31 information bits. It decodes with K = 31, and blocks with
+       K = 30 and K = 32 are schedule errors.
+   * - ``pdec_smallblock``, output back-pressure
+     - Run ``small``. Small blocks meet a held output, a release of one beat that leaves a data beat waiting, and
+       random stalls. STATUS shows the pending output while it is held.
