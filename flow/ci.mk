@@ -20,7 +20,7 @@ ci-files:
 	sys.exit(0 if listed == wanted else "design.json files differ from rtl/*.sv: " + " ".join(sorted(set(listed) ^ set(wanted))))'
 
 ci-function: ci-files
-	signoff run signoff/pdec.toml --only lock,design,bench --out $(CI_OUT)/ci-function -j $(CI_JOBS)
+	signoff run signoff/pdec.toml --only lock,design,bench,coverage --out $(CI_OUT)/ci-function -j $(CI_JOBS)
 
 # Mutants are drawn only after every bench run has passed. CI_MUTANTS=no leaves them out.
 ci-mutants: ci-function
