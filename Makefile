@@ -89,9 +89,9 @@ FINAL_INPUTS := flow/finish.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/e
   $(KIT_FAST_LIBERTY) $(SDC_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
   $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
-# Detailed routing is the longest step and runs on eight threads; the other stages run on four. The router's
+# Detailed routing is the longest step and runs on twelve threads; the other stages run on four. The router's
 # result depends on its thread count, so a rebuild keeps these figures.
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 .PHONY: stitch cts groute route eco final
 stitch: place
