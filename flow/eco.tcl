@@ -46,12 +46,15 @@ proc worst {} {
             [sta::worst_slack -min -corner fast])}
 }
 
+# Shift mode with scan_en free, as in the clock tree stage. The SDC is read at global level, like any SDC.
+set shift_sdc [file dirname [info script]]/pdec.sdc
 proc shift_mode {} {
-  global core_period shift_mode
-  set core_period 10000
-  set shift_mode 1
-  unset_case_analysis [get_ports scan_en]
-  source [file dirname [info script]]/pdec.sdc
+  uplevel #0 {
+    set core_period 10000
+    set shift_mode 1
+    unset_case_analysis [get_ports scan_en]
+    source $shift_sdc
+  }
 }
 
 # Each net's pins with their cells and places, to find the nets that the repair touches.
