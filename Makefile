@@ -116,12 +116,25 @@ final: eco
 # SCAN FLUSH
 .PHONY: scan_flush
 scan_flush: final
-	$(call run_stage,scan_flush,tests/scan/run_flush.sh tests/scan/scan_flush.cpp tests/scan/clock_gate_model.v $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(KIT_LIBERTY),tests/scan/run_flush.sh $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(BUILD_DIR)/scan_flush)
+	$(call run_stage,scan_flush,tests/scan/run_flush.sh tests/scan/scan_flush.cpp tests/scan/clock_gate_model.v tests/gatesim/netlist_models.sh $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(KIT_LIBERTY),tests/scan/run_flush.sh $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/stitch/chains.txt $(BUILD_DIR)/scan_flush)
 
 # RESET SIMULATION
 .PHONY: reset
 reset: synth
 	$(call run_stage,reset,tests/reset/run_reset_sim.sh tests/reset/reset_tb.v tests/scan/clock_gate_model.v $(wildcard rtl/macros/*.sv) $(BUILD_DIR)/synth/pdec.v $(KIT_LIBERTY),tests/reset/run_reset_sim.sh $(BUILD_DIR)/synth/pdec.v $(BUILD_DIR)/reset/sim)
+
+# IDLE POWER
+# Standard-cell power in the workload run's idle window against its busy window, on the final netlist with its
+# own extraction. The limit is 15%.
+KIT_TYPICAL_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*)
+IDLE_POWER_INPUTS := $(wildcard tests/power/*) tests/gatesim/netlist_models.sh tests/scan/clock_gate_model.v \
+  design.json tb/pdec_tb.sv rtl/pdec_pkg.sv $(wildcard rtl/macros/*.sv) $(wildcard tests/cases/workload_*.hex) \
+  flow/lib.tcl flow/pdec_func.sdc flow/pdec.sdc $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/final/pdec.spef \
+  $(KIT_LIBERTY) $(KIT_TYPICAL_LIBERTY)
+
+.PHONY: idle_power
+idle_power: final
+	$(call run_stage,idle_power,$(IDLE_POWER_INPUTS),tests/power/run_idle_power.sh $(BUILD_DIR)/final/pdec.odb $(BUILD_DIR)/idle_power/run $(BUILD_DIR)/final/pdec.spef)
 
 # FLOORPLAN, SCAN AND SLVT CHECK OF THE FINAL DATABASE
 .PHONY: final_check
@@ -135,5 +148,5 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/full
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
-signoff: final scan_flush reset final_check
+signoff: final scan_flush reset idle_power final_check
 	signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
