@@ -1,5 +1,8 @@
 include = "signoff/pdec.limits.toml"
 design = "design.json"
+# The flat block has about 133,000 cells with the clock tree and repair, so every tool gets three times its
+# usual time.
+patience = 3
 
 [files]
 synth = "build/synth/pdec.v"
