@@ -136,8 +136,13 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0} {
   global_route -end_incremental -congestion_report_file $output/congestion.rpt
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -output_drc $output/drc.rpt -verbose 1
-  filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  set fill_cells {}
+  foreach flavour $flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
   global_connect
   check_placement -verbose
   estimate_parasitics -global_routing

@@ -36,10 +36,17 @@ check_antennas
 # The layers come from set_routing_layers above; the wires follow the global route's guides.
 detailed_route -output_drc $output/drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+write_db $output/routed.odb
 
 # FILL
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each row segment takes fill of its neighbours' threshold voltage, so every flavour is offered.
+set fill_cells {}
+foreach flavour $flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
