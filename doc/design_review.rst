@@ -129,3 +129,11 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
      - Already fixed by DR9. The positions of this case are checked against values worked out by hand from the
        standard's rule.
      - Model test of the PC rule (positions 231, 248 and 252 for N = 256); bench run pc.
+   * - DR15
+     - Implementation, from the coverage answers. The schedule controller checks the next entry four cycles after
+       a node is armed, and the armed node's descent takes at least four cycles. With no margin, a faster node
+       decision or a slower fetch would arm the next node after the previous node's one-cycle done pulse, and
+       the block would hang. Today the fallback branch is unreachable.
+     - low
+     - None; the margin is recorded here so that a change to the fetch or decision latency is checked against it.
+     - Coverage answer in the plan; no test can reach the branch.

@@ -43,11 +43,15 @@ read_slang, Verilator, KLayout, Python 3 with NumPy, and the ASAP7 platform of O
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | lock, design, bench and mutant checks, the flow through placement, the early sign-off run and the floorplan check |
+| `make ci` | lock, design, bench, coverage and mutant checks, the flow through placement, the early sign-off run and the floorplan, scan and SLVT check |
 | `make place` | setup, synthesis, floorplan, scan replacement, power grid and placement, each stage redone only when the content of its inputs changes |
-| `make cts`, `make route`, `make final` | chain stitching and the clock tree, routing, and extraction with the GDS and netlist |
-| `make scan_flush` | our own scan shift simulation through every chain of the stitched netlist |
+| `make cts`, `make groute`, `make route` | chain stitching and the clock tree, global route with its overflow and timing gates, detailed route with fill |
+| `make eco`, `make final` | timing repair on the routed database from its own extraction, then extraction, timing reports, GDS, netlist and picture |
+| `make signoff` | every stage, our own checks below, and the whole `signoff run` into build/signoff/full |
+| `make scan_flush` | our own scan shift simulation through every chain of the final netlist |
 | `make reset` | our own four-state reset simulation of the synthesized netlist in Icarus |
+| `make idle_power` | our own idle power check: standard-cell power in the idle window of the workload run against its busy window, on the final netlist with its extraction |
+| `make final_check` | the floorplan, scan and SLVT check of CI on the final database |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases/ |
 | `signoff run signoff/pdec.toml --only design,bench --out build/signoff/bench` | the testbench on the RTL |
