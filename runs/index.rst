@@ -38,3 +38,13 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - not run
      - 16,860
      - 130,719
+   * - `first-full-pass <first-full-pass.rst>`_
+     - 68d2e37 (RTL), d1ae7ec (flow)
+     - final: routed, filled, ECO round, GDS, full sign-off run
+     - -31.0 (extracted, after the ECO)
+     - -198
+     - +18.9 at SS, +6.0 at FF
+     - 0
+     - 0 (router)
+     - 16,804
+     - 130,251

@@ -5,34 +5,39 @@ baseband SoC. It decodes NR polar blocks of N = 32 to 1,024 by CRC-aided list de
 (32, K) small-block code by maximum-likelihood decoding. It is built as one flat block on ASAP7 cut to seven metal
 layers, at 850 MHz, with 23 SRAM macros.
 
-<img src="runs/trial-placement.png" width="480" alt="placed PDEC block">
+<img src="runs/first-full-pass.png" width="480" alt="routed PDEC block">
 
-The picture is the placed block of the trial-placement run: stage banks in a north and a south row, channel banks
-on the west edge, partial-sum and decoded-bit memories on the east edge, the schedule RAM at the north centre.
+The picture is the routed block of the first-full-pass run: stage banks in a north and a south row, channel banks
+on the west edge, partial-sum and decoded-bit memories on the east edge, the schedule RAM at the north centre, and
+the bank buses crossing the centre band on M5 and M6.
 
-The block is **not signed off**. The flow has reached global route with no overflow; detailed routing, the GDS and the
-full sign-off run have not been completed.
+The block is **not signed off**. The first full pass reached a routed, filled GDS with no router violations, and the
+whole sign-off run has been made on it; what failed stands in signoff/pending and in the run record. RTL freeze is
+declared at commit 68d2e37, whose RTL is what the first full pass implements; later changes are to the flow, the
+testbench, the checks and the documents.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns | +1.9 ps after the clock tree, -30.7 ps at global route (estimated parasitics) | clock-tree-global-route |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +30.2 ps at SS, +5.2 ps at FF at global route | clock-tree-global-route |
-| Ring clock and scan shift | 10 ns | met with ideal clocks after placement | trial-placement, 4ed86f4 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns | -3.65 ps on one endpoint in the sign-off run (-31.0 ps by the flow's own extraction) | first-full-pass, d1ae7ec |
+| Hold at SS and FF in both modes, 8 ps uncertainty | 0 ps | met in the sign-off run, +5.6 ps at worst; +18.9 ps at SS, +6.0 ps at FF by the flow | first-full-pass, d1ae7ec |
+| Ring clock and scan shift | 10 ns | met in the sign-off run | first-full-pass, d1ae7ec |
+| Slew | 320 ps | 399 ps on the scan enable branches of the list unit, 100 pins over at SS | first-full-pass, d1ae7ec |
 | (1,024, 512) block cycles + 200 x PE count | 4,400 | 2,301 + 1,600 = 3,901 | bench run workload, 2249ed6 |
-| Planned size | about 50,000 placed cells | 127,697 placed cells | trial-placement, 4ed86f4 |
-| Synthesized cells (locked planned size 100,000) | 150,000 | 130,220 | trial-placement, 4ed86f4 |
-| SLVT share | 32% of cells | 23.4% | trial-placement, 4ed86f4 |
-| Outline and starting utilization | 3:2 at 47% | 262.44 x 174.96 um core at 47.0% | trial-placement, 4ed86f4 |
-| Pin edges | LLR west, output east, ring north | as placed, held by the floorplan check | CI |
-| Layers | M1 to M7 | seven-layer kit copy; global route on M2 to M7 with no overflow | clock-tree-global-route |
-| Idle power | 15% of full load | not measured | |
-| Static IR drop | 2.5% per rail | not measured | |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 2249ed6 |
-| Scan shift through every chain (own script) | 9 chains pass, fails on a broken chain | 8 core chains of 1,390 or 1,391 flops and one ring chain of 381 pass | make scan_flush, 6c08552 |
-| No control output unknown after reset, four-state (own script) | none | llr_ready, dec_valid, dec_last and ring_out_valid known after both resets and after a core reset from idle; fails with the synchronizer input tied off | make reset on the synthesized netlist, 68d91a2 |
-| Coverage of the RTL by the testbench | 90% of lines and branches | 99.0% of lines, 98.0% of branches | a0a36a6 |
+| Planned size | about 50,000 placed cells | 130,251 cells after the ECO round | first-full-pass, d1ae7ec |
+| Synthesized cells (locked planned size 100,000) | 150,000 | 130,011 | first-full-pass, d1ae7ec |
+| SLVT share (own check) | 32% of cells | 24.3% | make final_check, first-full-pass |
+| Outline and starting utilization (own check) | 3:2 at 47% | 262.44 x 174.96 um core at 46.97%, 49.5% after routing | make final_check, first-full-pass |
+| Pin edges | LLR west, output east, ring north | as placed, held by the floorplan check | CI, make final_check |
+| Layers | M1 to M7 | seven-layer kit copy; no GDS shape above M7 | first-full-pass, d1ae7ec |
+| Router violations | none | 0 after detailed route and after the ECO round | first-full-pass, d1ae7ec |
+| Idle power (own check) | 15% of full load | 1.91 mW idle against 34.07 mW busy, 5.6% (standard cells, TT, extracted) | make idle_power, first-full-pass |
+| Static IR drop | 2.5% per rail | 1.35% on VDD, 1.30% on VSS (9.4 mV at 0.7 V), fed over the M7 pins | first-full-pass, d1ae7ec |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 29 of 30 (survivor 16, an extra stage-bank read), 20 of 20 | first-full-pass, d1ae7ec |
+| Scan shift through every chain (own script) | 9 chains pass, fails on a broken chain | 8 core chains of 1,390 or 1,391 flops and one ring chain of 381 pass on the final netlist | make scan_flush, first-full-pass |
+| No control output unknown after reset, four-state (own script) | none | llr_ready, dec_valid, dec_last and ring_out_valid known after both resets and after a core reset from idle; fails with the synchronizer input tied off | make reset on the synthesized netlist of first-full-pass |
+| Coverage of the RTL by the testbench | 90% of lines and branches | 99.84% of lines, 99.53% of branches | first-full-pass, d1ae7ec |
 
 ## Using it
 
