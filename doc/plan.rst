@@ -255,6 +255,36 @@ written back in groups of 16. The output walk then reads the schedule again from
 word a cycle, takes the winner's byte of each decoded-bit word, drops frozen and PC leaves and packs the rest into
 32-bit beats after the header.
 
+Data path at P = 4
+~~~~~~~~~~~~~~~~~~
+
+At P = 4 a bank word of eight LLRs takes two passes through the PEs, a low half (LLRs 0 to 3 of the word) and a
+high half (LLRs 4 to 7). The bank and channel words, the memory maps, the pointers and the list unit's port stay as
+at P = 8, so only the schedule controller, the crossbar and the f/g array change.
+
+- The schedule controller emits every word of a step at stage 4 or more as two tokens in consecutive cycles, low
+  half first. Both tokens read the same address, so the read data never has to be held.
+- At each bank pair's output the token's half bit selects four LLRs of the bank 0 word as operand a and the same
+  four LLRs of the bank 1 word as operand b. The channel pair is split in the same way. Each crossbar lane is then
+  64 bits wide instead of 128, and the lane select itself is unchanged.
+- The f/g array has four PEs per path, with input registers for four operand pairs and four beta bits. The output
+  register keeps its eight LLRs and is loaded by halves: the low token loads LLRs 0 to 3 and the high token LLRs 4
+  to 7. It drives the bank write port and the list unit's LLR port once the high half is in.
+- A word's low half is read in cycle 0, passes the crossbar into the PE input registers in cycle 1 and reaches the
+  output register in cycle 2. The high half follows one cycle behind, so the whole word is in the output register
+  after cycle 3 and is written back in cycle 4. A step from bank read to write-back therefore takes five cycles.
+- The partial-sum combine runs once per word, on the low token. Its stack reads and writes and the write-back of
+  the combined word happen then, and the combined word is held so that the high token takes beta bits 7:4 and the
+  low token bits 3:0.
+- Stages of 8 LLRs and fewer still take one token a step. The stage-3 step chained after a stage-4 f step takes
+  operand a from the low half of the output register and operand b from the PE results of the high token, so it
+  starts in the cycle after the high half. The stage-2 and stage-1 chained steps and the g steps on the flop stages
+  need at most four PEs and are unchanged.
+- Between the last word of one step and the first word of the next, the gaps are counted from the high token, and
+  the model gives them for P = 4.
+- The node unit and the least-reliable searches read whole words from the output register, so they see one word
+  every second cycle at most. Their input is qualified by the valid signal, which already allows gaps.
+
 Cycle budget
 ------------
 
