@@ -154,7 +154,9 @@ is the message bit a(n).
      - CRC pass
    * - 29:28
      - code type
-   * - 31:30
+   * - 30
+     - schedule error
+   * - 31
      - 0
 
 CRC pass is 1 when the chosen path passed its CRC and PC checks. It is also 1 for CRC type none and for small
@@ -184,8 +186,10 @@ A node schedule that breaks one of these rules is a schedule error:
 - the code has more than 128 forking nodes (all but rate-0 nodes), which is the size of the fork trace;
 - the number of information leaves that are not PC leaves differs from K.
 
-The block is then abandoned without output, the schedule error count in ERRORS is incremented, and the next block
-is started.
+The block then ends with a header alone: its schedule error bit is 1, CRC pass is 0, no data beats follow, and
+``dec_last`` is on the header. The schedule error count in ERRORS is incremented and the next block is started.
+A schedule whose entries keep these rules is decoded as written, whatever their other fields hold, so every block
+that reaches the decoder gives exactly one output block and no schedule content can stall it.
 
 Node schedule
 -------------
