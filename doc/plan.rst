@@ -260,10 +260,12 @@ Data path at P = 4
 
 At P = 4 a bank word of eight LLRs takes two passes through the PEs, a low half (LLRs 0 to 3 of the word) and a
 high half (LLRs 4 to 7). The bank and channel words, the memory maps, the pointers and the list unit's port stay as
-at P = 8, so only the schedule controller, the crossbar and the f/g array change.
+at P = 8, so only the schedule controller, the crossbar and the f/g array change. The package takes P from the
+macro ``PDEC_PE_COUNT`` and builds P = 8 when it is not defined.
 
 - The schedule controller emits every word of a step at stage 4 or more as two tokens in consecutive cycles, low
-  half first. Both tokens read the same address, so the read data never has to be held.
+  half first. Both tokens read the same address, so the read data never has to be held. A step never reads the
+  stage it writes, so no write lands between the two reads.
 - At each bank pair's output the token's half bit selects four LLRs of the bank 0 word as operand a and the same
   four LLRs of the bank 1 word as operand b. The channel pair is split in the same way. Each crossbar lane is then
   64 bits wide instead of 128, and the lane select itself is unchanged.
@@ -272,16 +274,24 @@ at P = 8, so only the schedule controller, the crossbar and the f/g array change
   to 7. It drives the bank write port and the list unit's LLR port once the high half is in.
 - A word's low half is read in cycle 0, passes the crossbar into the PE input registers in cycle 1 and reaches the
   output register in cycle 2. The high half follows one cycle behind, so the whole word is in the output register
-  after cycle 3 and is written back in cycle 4. A step from bank read to write-back therefore takes five cycles.
+  in cycle 4, when it is written back. A step from bank read to write-back therefore takes five cycles.
+- When the list unit takes a word over several cycles (rate-0 and REP sums), it holds the whole pipeline as at
+  P = 8. The output register, the PE input registers and the token of the next low half then keep their values, so
+  the word stays whole until the list unit takes it, and no half-word register is needed.
 - The partial-sum combine runs once per word, on the low token. Its stack reads and writes and the write-back of
   the combined word happen then, and the combined word is held so that the high token takes beta bits 7:4 and the
-  low token bits 3:0.
-- Stages of 8 LLRs and fewer still take one token a step. The stage-3 step chained after a stage-4 f step takes
-  operand a from the low half of the output register and operand b from the PE results of the high token, so it
-  starts in the cycle after the high half. The stage-2 and stage-1 chained steps and the g steps on the flop stages
-  need at most four PEs and are unchanged.
-- Between the last word of one step and the first word of the next, the gaps are counted from the high token, and
-  the model gives them for P = 4.
+  low token bits 3:0. A g step parked for node_done drives no bank or partial-sum read until it is released, so
+  the combine always sees the finished node's bits.
+- Stages of 8 LLRs and fewer still take one token a step. Every stage-4 step, f or g, that is followed by a
+  chained stage-3 step loads the PE input registers for it at the end of the high token's PE cycle, operand a from
+  the low half of the output register and operand b from the high token's PE results. This is the same
+  register-to-register path as the chain at P = 8, and the chained step runs in the next cycle. Flop stage 3 is
+  written from the whole output register with the high token's write-back, so a later g step on flop stage 3 finds
+  all eight LLRs. The stage-2 and stage-1 chained steps and the g steps on the flop stages need at most four PEs
+  and are unchanged.
+- A node at the root passes the channel words through a g step with a zero operand a, taking operand b from one
+  channel bank a word (the first half of the block, then the second). Each word takes a low and a high token like
+  any other, so a 32-leaf root takes eight tokens and the list unit gets the words in index order.
 - The node unit and the least-reliable searches read whole words from the output register, so they see one word
   every second cycle at most. Their input is qualified by the valid signal, which already allows gaps.
 
@@ -295,10 +305,12 @@ function gives it for every code, from the rules below, and the testbench holds 
 - The input unit writes each beat one cycle after its transfer, and the core sees a new block two cycles after the
   descriptor.
 - The root step of the first node follows the input. Its word w is read once word w of the second half has been
-  written. A step at stage u of 4 or more emits one word a cycle, 2^(u-4) words, and the word reaches the list unit
-  four cycles after it is emitted. Steps on the flop stages add one cycle each.
-- Between the last word of one step and the first word of the next there are 4 cycles after a g step, the root step
-  or an f step at stage 5, 3 after an f step at stage 6 and 1 after an f step at stage 7 or more.
+  written. A step at stage u of 4 or more emits 2^(u-4) words, one a cycle at P = 8 and one every two cycles at
+  P = 4, and a word reaches the list unit four cycles after its last token. Steps on the flop stages add one cycle
+  each.
+- Between the last token of one step and the first token of the next there are 4 cycles after a g step, the root
+  step or an f step at stage 5, and 1 after an f step at stage 7 or more. After an f step at stage 6 there are 3 at
+  P = 8 and 2 at P = 4, because at P = 4 the next step's second word also leaves two cycles after its first.
 - The list unit takes a rate-1 or SPC word every cycle. It takes a rate-0 word every cycle, or every second cycle with
   eight valid paths, and a REP word every one, two or four cycles with up to two, four or eight valid paths, because
   the sums share the Hadamard array.
@@ -309,33 +321,41 @@ function gives it for every code, from the rules below, and the testbench holds 
   16 forks, and the output walk one cycle per node or per stored word of a rate-1 or SPC node.
 
 For the (1,024, 512) code with CRC11 (87 nodes, 73 of them forking, 261 fork steps) the bench run ``workload``
-measures 2,301 cycles, equal to the model:
+measures 2,301 cycles at P = 8 and 2,997 at P = 4, equal to the model:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Cycles
+     - P = 8
+     - P = 4
    * - Input until the first node's last word
      - 185
+     - 297
    * - Descents to the other nodes (f and g steps)
      - 1,063
+     - 1,647
    * - Node decisions and fork steps in the list unit
+     - 874
      - 874
    * - Final choice, trace-back and output
      - 179
+     - 179
    * - Total
      - 2,301
-   * - Limit at P = 8
+     - 2,997
+   * - Limit
      - 2,800
+     - 3,600
 
-The 499 cycles of margin cover the schedule compiler's choices for other (1,024, K) codes. The small-block decoder
-takes 16 x 2^max(0, K - 6) + 12 cycles from its start, plus 7 for the input and the output registers, so a (32, 11)
-block takes 531 cycles.
+The limit is 4,400 less 200 cycles for each PE of a path, so the margin is 499 cycles at P = 8 and 603 at P = 4.
+It covers the schedule compiler's choices for other (1,024, K) codes. At P = 4 the root step is bound by the PEs
+rather than by the input, and together with the stage-9 and stage-8 f steps after it this gives the 112 extra
+cycles before the first node. The small-block decoder takes 16 x 2^max(0, K - 6) + 12 cycles from its start, plus 7
+for the input and the output registers, so a (32, 11) block takes 531 cycles.
 
-P is a package parameter, and only P = 8 is built. At P = 4 each word would take two cycles in the f/g array,
-which needs a half-word register, a two-cycle PE stage and its own step gaps. Its saving is about 6,000 cells, out of
-a count far above the plan's, so it was not taken.
+P is a package parameter. The flow builds P = 8, and the bench passes at both values: ``make bench-p4`` runs
+every bench run with ``PDEC_PE_COUNT`` set to 4 against the model's P = 4 cycle counts.
 
 Size
 ----

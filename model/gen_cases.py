@@ -361,6 +361,7 @@ def noisy():
 
 
 CASES = [workload, mixed, small, pc, saturated, crcfail, malformed, noisy]
+PE_COUNTS = (4, 8)
 
 
 # FILES
@@ -393,11 +394,14 @@ def write_case(case, directory, with_cycles):
     print(f"{case.name:10s} blocks {expected_blocks:3d}  dropped {stream.dropped}  input beats {len(case.beats):5d}  "
           f"output beats {len(stream.beats):4d}  schedule entries {len(sched):3d}  crc_pass 0: {failures}")
 
-    cycles_path = directory / f"{case.name}_cycles.hex"
-    if with_cycles:
-        write_hex(cycles_path, [model.cycles(block) for block in case.blocks], 8)
-    else:
-        cycles_path.unlink(missing_ok=True)
+    # The plain cycle file is for P = 8, the default, and each other P has a suffix of its own.
+    for pe_count in PE_COUNTS:
+        suffix = "" if pe_count == model.WORD_LLRS else f"_p{pe_count}"
+        cycles_path = directory / f"{case.name}_cycles{suffix}.hex"
+        if with_cycles:
+            write_hex(cycles_path, [model.cycles(block, pe_count) for block in case.blocks], 8)
+        else:
+            cycles_path.unlink(missing_ok=True)
 
 
 def main():

@@ -1,4 +1,6 @@
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
@@ -14,6 +16,15 @@ METRIC_MAX = (1 << 18) - 1
 PC_LENGTH = 5
 SCHED_CODE_LIMIT = 192
 FORK_LIMIT = 128
+WORD_LLRS = 8
+
+
+def package_pe_count():
+    text = (Path(__file__).resolve().parent.parent / "rtl" / "pdec_pkg.sv").read_text()
+    return int(re.search(r"^`define PDEC_PE_COUNT (\d+)", text, re.M).group(1))
+
+
+PE_COUNT = package_pe_count()
 
 # Generator polynomials without the leading term (TS 38.212, section 5.1)
 CRC_POLY = {CRC_6: 0x21, CRC_11: 0x621}
@@ -609,10 +620,11 @@ def descent_steps(position, stage, log_n):
     return [("g", top + 1)] + [("f", level) for level in range(top, stage, -1)]
 
 
-def step_gap(kind, level, log_n):
+def step_gap(kind, level, log_n, pe_count=PE_COUNT):
     if kind != "f" or level == log_n:
         return 4
-    return {5: 4, 6: 3}.get(level, 1)
+    # At P = 4 the next step's words also leave two cycles apart, so a stage-6 f step needs one cycle less.
+    return {5: 4, 6: 3 if pe_count == WORD_LLRS else 2}.get(level, 1)
 
 
 @dataclass
@@ -634,8 +646,9 @@ class PolarTiming:
     total: int
 
 
-def polar_timing(nodes, log_n, info_bits):
+def polar_timing(nodes, log_n, info_bits, pe_count=PE_COUNT):
     size = 1 << log_n
+    halves = WORD_LLRS // pe_count
     timings = []
     valid_paths = 1
     for index, node in enumerate(nodes):
@@ -644,7 +657,7 @@ def polar_timing(nodes, log_n, info_bits):
         steps = descent_steps(position, stage, log_n)
         begin = FIRST_DESCENT if index == 0 else timings[-1].done
 
-        # bank and channel steps, one word a cycle
+        # bank and channel steps, one word every `halves` cycles, each word counted at its last token
         emitted = []
         previous = None
         for kind, level in steps:
@@ -652,15 +665,15 @@ def polar_timing(nodes, log_n, info_bits):
                 break
             words = size // 8 if kind == "pass" else 1 << (level - 4)
             if previous is not None:
-                first = emitted[-1] + step_gap(*previous, log_n)
-                emitted = list(range(first, first + words))
+                first = emitted[-1] + step_gap(*previous, log_n, pe_count)
+                emitted = [first + halves * word + halves - 1 for word in range(words)]
             elif position == 0:
                 # root steps follow the input, word w waits until word ahead + w is counted
                 ahead = 0 if kind == "pass" else size // 16
                 emitted = []
                 cycle = begin
                 for word in range(words):
-                    cycle = max(cycle, ahead + word + FILL_DELAY + 1)
+                    cycle = max(cycle, ahead + word + FILL_DELAY + 1) + halves - 1
                     emitted.append(cycle)
                     cycle += 1
             else:
@@ -670,7 +683,7 @@ def polar_timing(nodes, log_n, info_bits):
                     first -= 1
                 if level == 6 and stage == 5 and previous_node["stage"] <= 3:
                     first += 1
-                emitted = list(range(first, first + words))
+                emitted = [first + halves * word + halves - 1 for word in range(words)]
             previous = (kind, level)
 
         # words on the list port
@@ -737,11 +750,11 @@ def small_cycles(info_bits):
     return start + SMALL_PATTERN_CYCLES * patterns + SMALL_FIXED_CYCLES + PORT_DELAY
 
 
-def cycles(block):
+def cycles(block, pe_count=PE_COUNT):
     if block.code_type == CODE_SMALL:
         return small_cycles(block.info_bits)
     if not block.entries:
         raise ValueError("a polar block needs its schedule entries for the cycle count")
     memory = dict(enumerate(block.entries))
     nodes = read_schedule(memory, 0, block.log_n, block.info_bits)
-    return polar_timing(nodes, block.log_n, block.info_bits).total
+    return polar_timing(nodes, block.log_n, block.info_bits, pe_count).total

@@ -742,28 +742,49 @@ def polar_block(code, start=0):
 
 def test_polar_cycles():
     code = schedule.PolarCode(1024, 512, CRC_11)
-    timing = model.polar_timing(nodes_of(code), 10, 512)
+    timing = model.polar_timing(nodes_of(code), 10, 512, pe_count=8)
     first = timing.nodes[0].last_word
     descents = sum(node.last_word - previous.done for previous, node in zip(timing.nodes, timing.nodes[1:]))
     list_unit = sum(node.done - node.last_word for node in timing.nodes)
     assert (first, descents, list_unit, timing.total - timing.nodes[-1].done) == (185, 1063, 874, 179)
-    assert timing.total == model.cycles(polar_block(code)) == 2301 < 2800
+    assert timing.total == model.cycles(polar_block(code), 8) == 2301 < 2800
 
     # counts of the RTL in the testbench
     for size, info_bits, crc_type, count in ((32, 32, CRC_NONE, 52), (64, 1, CRC_NONE, 43), (32, 8, CRC_NONE, 98),
                                              (64, 11, CRC_NONE, 112), (256, 40, CRC_11, 420),
                                              (512, 64, CRC_11, 742), (1024, 128, CRC_11, 1407)):
-        assert model.cycles(polar_block(schedule.PolarCode(size, info_bits, crc_type))) == count, (size, info_bits)
+        assert model.cycles(polar_block(schedule.PolarCode(size, info_bits, crc_type)), 8) == count, (size, info_bits)
 
     # a schedule ending in a rate-0 node waits for its last sums
     run = [(REP, 4, 0), (RATE0, 4, 16)]
-    tail = model.polar_timing(schedule_nodes(run), 5, 1)
+    tail = model.polar_timing(schedule_nodes(run), 5, 1, pe_count=8)
     assert tail.winner == tail.nodes[-1].last_word + 8 > tail.nodes[-1].done + 1 + model.WINNER_DELAY
 
     broken = polar_block(code)
     broken.entries = broken.entries[:-1]
     expect_failure(lambda: model.cycles(broken), model.ScheduleError)
     expect_failure(lambda: model.cycles(model.Block(model.CODE_POLAR, 5, 8, CRC_NONE, 0, 1, [0] * 32)), ValueError)
+
+
+def word_spacing(timing, cycles):
+    for node in timing.nodes:
+        assert all(later - earlier >= cycles for earlier, later in zip(node.presented, node.presented[1:]))
+
+
+def test_polar_cycles_p4():
+    assert model.PE_COUNT in (4, 8)
+    code = schedule.PolarCode(1024, 512, CRC_11)
+    timing = model.polar_timing(nodes_of(code), 10, 512, pe_count=4)
+    first = timing.nodes[0].last_word
+    descents = sum(node.last_word - previous.done for previous, node in zip(timing.nodes, timing.nodes[1:]))
+    list_unit = sum(node.done - node.last_word for node in timing.nodes)
+    assert (first, descents, list_unit, timing.total - timing.nodes[-1].done) == (297, 1647, 874, 179)
+    assert timing.total == model.cycles(polar_block(code), 4) == 2997 <= 4400 - 200 * 4
+
+    # two tokens a word, and one cycle less after a stage-6 f step
+    word_spacing(timing, 2)
+    expect_failure(lambda: word_spacing(model.polar_timing(nodes_of(code), 10, 512, pe_count=8), 2))
+    assert [model.step_gap("f", 6, 10, pe_count) for pe_count in (4, 8)] == [2, 3]
 
 
 def schedule_nodes(run):

@@ -64,30 +64,15 @@ module pdec_core
   logic [5:0] issue_address;
   logic issue_first;
   logic issue_release;
-  logic data_first;
-  logic [3:0] data_stage;
   logic [3:0] issue_stage;
   logic issue_psum_read;
   logic [6:0] issue_psum_address;
-  logic data_load;
-  logic [1:0] data_source;
-  logic [1:0] data_flop_stage;
+  lane_data_t [PATHS-1:0][1:0] data_lane;
+  lane_pe_t [PATHS-1:0][1:0] pe_lane;
+  path_psum_t [PATHS-1:0] data_path;
   logic data_combine;
-  logic data_read;
-  logic [3:0] data_column;
-  logic data_root;
-  logic [1:0] data_root_word;
-  logic data_stack;
-  logic [2:0] data_stack_read;
   logic data_stack_write;
   logic [2:0] data_stack_index;
-  logic data_flop_g;
-  logic [2:0] data_flop_offset;
-  logic pe_op_g;
-  logic data_pass_first;
-  logic pe_load_output;
-  logic pe_chain;
-  logic [1:0] pe_chain_stage;
   logic pe_psum_write;
   logic [6:0] pe_psum_address;
   logic out_bank_write;
@@ -167,27 +152,12 @@ module pdec_core
     .issue_psum_address(issue_psum_address),
     .chan_read_enable(chan_read_enable),
     .chan_read_address(chan_read_address),
-    .data_load(data_load),
-    .data_source(data_source),
-    .data_first(data_first),
-    .data_stage(data_stage),
-    .data_flop_stage(data_flop_stage),
+    .data_lane(data_lane),
+    .data_path(data_path),
     .data_combine(data_combine),
-    .data_read(data_read),
-    .data_column(data_column),
-    .data_root(data_root),
-    .data_root_word(data_root_word),
-    .data_stack(data_stack),
-    .data_stack_read(data_stack_read),
     .data_stack_write(data_stack_write),
     .data_stack_index(data_stack_index),
-    .data_flop_g(data_flop_g),
-    .data_flop_offset(data_flop_offset),
-    .pe_op_g(pe_op_g),
-    .data_pass_first(data_pass_first),
-    .pe_load_output(pe_load_output),
-    .pe_chain(pe_chain),
-    .pe_chain_stage(pe_chain_stage),
+    .pe_lane(pe_lane),
     .pe_psum_write(pe_psum_write),
     .pe_psum_address(pe_psum_address),
     .out_bank_write(out_bank_write),
@@ -205,15 +175,14 @@ module pdec_core
   );
 
   // STAGE STORE AND CROSSBAR
-  logic [PATHS-1:0][PATHS-1:0] lane_select;
+  logic [PATHS-1:0][1:0][PATHS-1:0] lane_select;
   logic [PATHS-1:0][1:0][63:0] bank_data;
   logic [PATHS-1:0][1:0][7:0] stage1;
   logic [PATHS-1:0][3:0][7:0] stage2;
   logic [PATHS-1:0][7:0][7:0] stage3;
   logic [PATHS-1:0][7:0][7:0] out_word;
   logic [PATHS-1:0][MAX_LOG_N-1:0][2:0] pointer;
-  logic [PATHS-1:0][7:0][7:0] operand_a;
-  logic [PATHS-1:0][7:0][7:0] operand_b;
+  logic [PATHS-1:0][1:0][PE_COUNT-1:0][7:0] operand;
   logic [PATHS-1:0][7:0] beta;
 
   pdec_stage_store stage_store (
@@ -228,10 +197,7 @@ module pdec_core
     .issue_first(issue_first),
     .issue_release(issue_release),
     .issue_stage(issue_stage),
-    .data_source(data_source),
-    .data_first(data_first),
-    .data_stage(data_stage),
-    .data_flop_stage(data_flop_stage),
+    .data_lane(data_lane),
     .lane_select(lane_select),
     .bank_data(bank_data),
     .stage1(stage1),
@@ -253,32 +219,25 @@ module pdec_core
   );
 
   pdec_path_crossbar crossbar (
-    .source(data_source),
-    .pass_first(data_pass_first),
+    .data_lane(data_lane),
     .lane_select(lane_select),
-    .flop_stage(data_flop_stage),
     .bank_data(bank_data),
     .chan_first(chan_read_first),
     .chan_second(chan_read_second),
     .stage1(stage1),
     .stage2(stage2),
     .stage3(stage3),
-    .operand_a(operand_a),
-    .operand_b(operand_b)
+    .operand(operand)
   );
 
   // F/G ARRAY
   pdec_fg_array fg_array (
     .clk(clk),
     .hold(hold),
-    .load_operands(data_load),
-    .load_chain(pe_chain),
-    .chain_stage(pe_chain_stage),
-    .operand_a(operand_a),
-    .operand_b(operand_b),
+    .data_lane(data_lane),
+    .pe_lane(pe_lane),
+    .operand(operand),
     .beta_in(beta),
-    .op_g(pe_op_g),
-    .load_output(pe_load_output),
     .out_word(out_word)
   );
 
@@ -297,17 +256,10 @@ module pdec_core
     .done_type(done_type),
     .issue_read(issue_psum_read),
     .issue_address(issue_psum_address),
+    .data_path(data_path),
     .data_combine(data_combine),
-    .data_read(data_read),
-    .data_column(data_column),
-    .data_root(data_root),
-    .data_root_word(data_root_word),
-    .data_stack(data_stack),
-    .data_stack_read(data_stack_read),
     .data_stack_write(data_stack_write),
     .data_stack_index(data_stack_index),
-    .data_flop_g(data_flop_g),
-    .data_flop_offset(data_flop_offset),
     .pointer(pointer),
     .beta(beta),
     .pe_write(pe_psum_write),

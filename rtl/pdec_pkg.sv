@@ -1,8 +1,12 @@
 // Sizes, field layouts and encodings shared by every PDEC unit.
+`ifndef PDEC_PE_COUNT
+`define PDEC_PE_COUNT 4
+`endif
+
 package pdec_pkg;
 
   // SIZING
-  localparam int PE_COUNT = 8;          // PEs per path, 4 or 8
+  localparam int PE_COUNT = `PDEC_PE_COUNT; // PEs per path, 4 or 8
   localparam int PATHS = 8;             // list size
   localparam int LLR_W = 8;             // LLR width, two's complement, symmetric
   localparam int WORD_LLRS = 8;         // LLRs in one bank or channel word
@@ -74,6 +78,36 @@ package pdec_pkg;
   localparam logic [7:0] REG_ID = 8'h24;
 
   localparam logic [31:0] PDEC_ID = 32'h5044_4543;
+
+  // F/G PIPELINE CONTROL, one copy per lane and operand
+  typedef struct packed {
+    logic load;                   // PE input registers
+    logic [1:0] source;
+    logic pass_first;
+    logic first;
+    logic [3:0] stage;
+    logic half;                   // high half of the word at P = 4
+  } lane_data_t;
+
+  typedef struct packed {
+    logic load;                   // output register
+    logic op_g;
+    logic chain;
+    logic [1:0] chain_stage;
+    logic half;
+  } lane_pe_t;
+
+  typedef struct packed {
+    logic read;                   // partial-sum combine, one copy per path
+    logic [3:0] column;
+    logic root;
+    logic [1:0] root_word;
+    logic from_stack;
+    logic [2:0] stack_read;
+    logic flop_g;
+    logic [2:0] flop_offset;
+    logic half;
+  } path_psum_t;
 
   // CLOCK-DOMAIN HANDSHAKE KINDS
   localparam logic [1:0] XFER_SNAPSHOT = 2'd0;

@@ -22,17 +22,10 @@ module pdec_psum
   input  logic [6:0] issue_address,
 
   // data stage
+  input  path_psum_t [PATHS-1:0] data_path,           // one copy of the controls per path
   input  logic data_combine,
-  input  logic data_read,
-  input  logic [3:0] data_column,
-  input  logic data_root,
-  input  logic [1:0] data_root_word,
-  input  logic data_stack,
-  input  logic [2:0] data_stack_read,
   input  logic data_stack_write,
   input  logic [2:0] data_stack_index,
-  input  logic data_flop_g,
-  input  logic [2:0] data_flop_offset,
   input  logic [PATHS-1:0][MAX_LOG_N-1:0][2:0] pointer,
   output logic [PATHS-1:0][7:0] beta,
 
@@ -117,7 +110,7 @@ module pdec_psum
       end else if (node_stage > 4'd5) begin
         root[l] = {8{node_uniform[l]}};
       end else begin
-        root[l] = node_beta[l][8 * data_root_word +: 8];
+        root[l] = node_beta[l][8 * data_path[l].root_word +: 8];
       end
     end
   end
@@ -148,17 +141,16 @@ module pdec_psum
 
   always_comb begin
     for (int l = 0; l < PATHS; l++) begin
-      stored[l] = read_data[8 * pointer[l][data_column] +: 8];
+      stored[l] = read_data[8 * pointer[l][data_path[l].column] +: 8];
+      stack_word[l] = data_path[l].stack_read == 3'd0 ? '0 : stack[data_path[l].stack_read][l];
     end
   end
 
-  assign stack_word = data_stack_read == 3'd0 ? '0 : stack[data_stack_read];
-
   always_comb begin
     for (int l = 0; l < PATHS; l++) begin
-      final_word[l] = (data_read ? stored[l] : 8'd0)
-                      ^ (data_root ? root[l] : 8'd0)
-                      ^ (data_stack ? stack_word[l] : 8'd0);
+      final_word[l] = (data_path[l].read ? stored[l] : 8'd0)
+                      ^ (data_path[l].root ? root[l] : 8'd0)
+                      ^ (data_path[l].from_stack ? stack_word[l] : 8'd0);
     end
   end
 
@@ -172,10 +164,13 @@ module pdec_psum
   end
 
   // BETA TO THE PES
+  // The high token of a word takes its bits from the word that the low token combined and still holds.
   always_comb begin
     for (int l = 0; l < PATHS; l++) begin
-      if (data_flop_g) begin
-        beta[l] = word_psum[l] >> data_flop_offset;
+      if (data_path[l].flop_g) begin
+        beta[l] = word_psum[l] >> data_path[l].flop_offset;
+      end else if (PE_COUNT < WORD_LLRS && data_path[l].half) begin
+        beta[l] = write_word[l] >> PE_COUNT;
       end else begin
         beta[l] = final_word[l];
       end

@@ -56,28 +56,13 @@ module pdec_sched_ctrl
   output logic chan_read_enable,
   output logic [5:0] chan_read_address,
 
-  output logic data_load,
-  output logic [1:0] data_source,
-  output logic data_first,
-  output logic [3:0] data_stage,
-  output logic [1:0] data_flop_stage,
+  output lane_data_t [PATHS-1:0][1:0] data_lane,
+  output path_psum_t [PATHS-1:0] data_path,
   output logic data_combine,
-  output logic data_read,
-  output logic [3:0] data_column,
-  output logic data_root,
-  output logic [1:0] data_root_word,
-  output logic data_stack,
-  output logic [2:0] data_stack_read,
   output logic data_stack_write,
   output logic [2:0] data_stack_index,
-  output logic data_flop_g,
-  output logic [2:0] data_flop_offset,
 
-  output logic data_pass_first,
-  output logic pe_op_g,
-  output logic pe_load_output,
-  output logic pe_chain,
-  output logic [1:0] pe_chain_stage,
+  output lane_pe_t [PATHS-1:0][1:0] pe_lane,
   output logic pe_psum_write,
   output logic [6:0] pe_psum_address,
 
@@ -104,6 +89,7 @@ module pdec_sched_ctrl
   localparam logic [1:0] SOURCE_CHANNEL = 2'd1;
   localparam logic [1:0] SOURCE_FLOP = 2'd2;
   localparam logic [1:0] SOURCE_PASS = 2'd3;
+  localparam bit HALVES = PE_COUNT < WORD_LLRS;         // a word takes a low and a high token
 
   typedef struct packed {
     logic valid;
@@ -137,6 +123,7 @@ module pdec_sched_ctrl
     logic last;
     logic chain;
     logic [1:0] chain_stage;
+    logic half;
   } token_t;
 
   typedef enum logic [2:0] {
@@ -348,6 +335,7 @@ module pdec_sched_ctrl
   logic [1:0] step_kind;
   logic [3:0] step_stage;
   logic [6:0] step_count;
+  logic step_half;
   logic [2:0] gap;
   logic emit_allowed;
 
@@ -549,6 +537,25 @@ module pdec_sched_ctrl
         token.ps_stack_index = ones;
       end
     end
+
+    // At P = 4 the low token carries the combine and the high token the write-back, the list word and the chain.
+    if (HALVES) begin
+      token.half = step_half;
+      if (step_half) begin
+        token.combine = 1'b0;
+        token.ps_read = 1'b0;
+        token.ps_root = 1'b0;
+        token.ps_stack = 1'b0;
+        token.ps_stack_write = 1'b0;
+        token.ps_write = 1'b0;
+      end else begin
+        token.bank_write = 1'b0;
+        token.flop_write = 1'b0;
+        token.to_list = 1'b0;
+        token.last = 1'b0;
+        token.chain = 1'b0;
+      end
+    end
   end
 
   // Read ahead of a g step whose first word pairs with a word further left: the stage-3 word of the left
@@ -641,9 +648,30 @@ module pdec_sched_ctrl
     end else if (step_stage == 4'd5) begin
       next_gap = 3'd3;
     end else if (step_stage == 4'd6) begin
-      next_gap = 3'd2;
+      next_gap = HALVES ? 3'd1 : 3'd2;
     end else begin
       next_gap = 3'd0;
+    end
+  end
+
+  token_t data_next;
+  token_t pe_next;
+
+  always_comb begin
+    if (emit_flop) begin
+      data_next = flop_token;
+    end else if (parked && !release_parked) begin
+      data_next = data;
+      data_next.valid = 1'b0;
+    end else begin
+      data_next = issue;
+    end
+
+    if (pe.valid && pe.chain) begin
+      pe_next = chained;
+    end else begin
+      pe_next = data;
+      pe_next.valid = data.valid && data.llr;
     end
   end
 
@@ -660,28 +688,81 @@ module pdec_sched_ctrl
         issue.valid <= 1'b0;
       end
 
-      if (emit_flop) begin
-        data <= flop_token;
-      end else if (parked && !release_parked) begin
-        data.valid <= 1'b0;
-      end else begin
-        data <= issue;
-      end
-
-      if (pe.valid && pe.chain) begin
-        pe <= chained;
-      end else begin
-        pe <= data;
-        pe.valid <= data.valid && data.llr;
-      end
-
+      data <= data_next;
+      pe <= pe_next;
       out <= pe;
+    end
+  end
+
+  // LANE COPIES
+  // The data-stage and PE-stage controls fan out to every lane of the crossbar, the f/g array and the partial
+  // sums. Each lane and operand, and each path of the combine, takes them from a copy of its own, which synthesis
+  // must keep, so that no flop drives the whole array.
+  for (genvar l = 0; l < PATHS; l++) begin : lane_copy
+    for (genvar side = 0; side < 2; side++) begin : side_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst || blk_start) begin
+          data_lane[l][side].load <= 1'b0;
+          pe_lane[l][side].load <= 1'b0;
+          pe_lane[l][side].chain <= 1'b0;
+        end else if (!hold) begin
+          data_lane[l][side].load <= data_next.valid && data_next.llr;
+          data_lane[l][side].source <= data_next.source;
+          data_lane[l][side].pass_first <= data_next.pass_first;
+          data_lane[l][side].first <= data_next.first;
+          data_lane[l][side].stage <= data_next.stage;
+          pe_lane[l][side].load <= pe_next.valid;
+          pe_lane[l][side].op_g <= pe_next.op_g;
+          pe_lane[l][side].chain <= pe_next.valid && pe_next.chain;
+          pe_lane[l][side].chain_stage <= pe_next.chain_stage;
+        end
+      end
+
+      if (HALVES) begin : half_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!hold) begin
+            data_lane[l][side].half <= data_next.half;
+            pe_lane[l][side].half <= pe_next.half;
+          end
+        end
+      end else begin : no_half
+        assign data_lane[l][side].half = 1'b0;
+        assign pe_lane[l][side].half = 1'b0;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!hold) begin
+        data_path[l].read <= data_next.ps_read;
+        data_path[l].column <= data_next.ps_column;
+        data_path[l].root <= data_next.ps_root;
+        data_path[l].root_word <= data_next.ps_root_word;
+        data_path[l].from_stack <= data_next.ps_stack;
+        data_path[l].stack_read <= data_next.ps_stack_read;
+        data_path[l].flop_g <= data_next.flop_g;
+        data_path[l].flop_offset <= data_next.flop_offset;
+      end
+    end
+
+    if (HALVES) begin : path_half_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!hold) begin
+          data_path[l].half <= data_next.half;
+        end
+      end
+    end else begin : path_no_half
+      assign data_path[l].half = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || blk_start) begin
       emit <= EMIT_NONE;
+      step_half <= 1'b0;
       gap <= '0;
     end else begin
       // The gap runs from the read, so it waits while a parked read waits for node_done.
@@ -693,12 +774,16 @@ module pdec_sched_ctrl
         step_kind <= first_kind;
         step_stage <= first_stage;
         step_count <= '0;
+        step_half <= 1'b0;
         gap <= '0;
       end else if (emit_ahead) begin
         emit <= EMIT_ISSUE;
       end else if (emit_flop) begin
         emit <= EMIT_NONE;
+      end else if (emit_issue && HALVES && !step_half) begin
+        step_half <= 1'b1;
       end else if (emit_issue) begin
+        step_half <= 1'b0;
         if (step_last_word) begin
           step_count <= '0;
           if (step_kind != KIND_PASS && step_stage > 4'd4 && step_stage - 4'd1 > cur.stage) begin
@@ -860,28 +945,10 @@ module pdec_sched_ctrl
   assign chan_read_enable = issue_valid && (issue.source == SOURCE_CHANNEL || issue.source == SOURCE_PASS) && !hold;
   assign chan_read_address = issue.address;
 
-  assign data_load = data.valid && data.llr;
-  assign data_source = data.source;
-  assign data_first = data.valid && data.first;
-  assign data_stage = data.stage;
-  assign data_pass_first = data.pass_first;
-  assign data_flop_stage = 2'(data.stage);
   assign data_combine = data.valid && data.combine;
-  assign data_read = data.ps_read;
-  assign data_column = data.ps_column;
-  assign data_root = data.ps_root;
-  assign data_root_word = data.ps_root_word;
-  assign data_stack = data.ps_stack;
-  assign data_stack_read = data.ps_stack_read;
   assign data_stack_write = data.ps_stack_write;
   assign data_stack_index = data.ps_stack_index;
-  assign data_flop_g = data.flop_g;
-  assign data_flop_offset = data.flop_offset;
 
-  assign pe_op_g = pe.op_g;
-  assign pe_load_output = pe.valid;
-  assign pe_chain = pe.valid && pe.chain;
-  assign pe_chain_stage = pe.chain_stage;
   assign pe_psum_write = pe.valid && pe.ps_write;
   assign pe_psum_address = pe.ps_address;
 
@@ -903,6 +970,6 @@ module pdec_sched_ctrl
                            out.first, out.stage, out.combine, out.ps_read, out.ps_column, out.ps_root,
                            out.ps_root_word, out.ps_stack, out.ps_stack_read, out.ps_stack_write,
                            out.ps_stack_index, out.ps_write, out.ps_address, out.flop_g, out.flop_offset, out.chain,
-                           out.chain_stage, raw_size[15:11]};
+                           out.chain_stage, out.half, raw_size[15:11]};
 
 endmodule

@@ -18,11 +18,8 @@ module pdec_stage_store
   input  logic [3:0] issue_stage,
 
   // data stage
-  input  logic [1:0] data_source,
-  input  logic data_first,
-  input  logic [3:0] data_stage,
-  input  logic [1:0] data_flop_stage,
-  output logic [PATHS-1:0][PATHS-1:0] lane_select,
+  input  lane_data_t [PATHS-1:0][1:0] data_lane,
+  output logic [PATHS-1:0][1:0][PATHS-1:0] lane_select, // per lane and operand
   output logic [PATHS-1:0][1:0][63:0] bank_data,
   output logic [PATHS-1:0][1:0][7:0] stage1,
   output logic [PATHS-1:0][3:0][7:0] stage2,
@@ -123,12 +120,14 @@ module pdec_stage_store
 
   always_comb begin
     for (int l = 0; l < PATHS; l++) begin
-      if (data_source == SOURCE_FLOP) begin
-        lane_select[l] = PATHS'(1) << pointer[l][data_flop_stage];
-      end else if (data_first && data_source == SOURCE_BANK) begin
-        lane_select[l] = PATHS'(1) << pointer[l][data_stage];
-      end else begin
-        lane_select[l] = selected[l];
+      for (int side = 0; side < 2; side++) begin
+        if (data_lane[l][side].source == SOURCE_FLOP) begin
+          lane_select[l][side] = PATHS'(1) << pointer[l][data_lane[l][side].stage[1:0]];
+        end else if (data_lane[l][side].first && data_lane[l][side].source == SOURCE_BANK) begin
+          lane_select[l][side] = PATHS'(1) << pointer[l][data_lane[l][side].stage];
+        end else begin
+          lane_select[l][side] = selected[l];
+        end
       end
     end
   end
