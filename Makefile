@@ -75,6 +75,7 @@ place: pdn
 	$(call run_stage,place,$(PLACE_INPUTS),$(OPENROAD) flow/place.tcl)
 
 include flow/ci.mk
+include flow/bench.mk
 
 # CLOCK TREE, ROUTING AND FINISHING
 KIT_FAST_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*)
