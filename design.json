@@ -78,7 +78,7 @@
       "+test=pc",
       "+test=saturated",
       "+test=crcfail",
-      "+test=malformed",
+      "+test=malformed +then=randsched",
       "+test=noisy",
       "+test=reset_core",
       "+test=reset_ring",
