@@ -91,9 +91,10 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
        against the planned 40 to 80 ps, because the chain of root gate, branch, SRAM gate and drive buffer is
        nearly as deep as the register tree.
      - medium
-     - None yet. Either the core gets the ungated clock for its SRAM gates, or each bank row gets two clock taps
-       so that the branches are shorter. Hold is met today with 788 hold buffers.
-     - Run clock-tree-global-route; sign-off hold at FF.
+     - The core gets the ungated clock for its SRAM gates, and the root gate's enable becomes a term of each
+       gate's enable, so the macros see the same edges as before and their branches start at core_clk. The
+       earlier trees met hold with 788 to 795 hold buffers.
+     - Bench runs, unchanged in data and cycles; the next clock tree run and sign-off hold at FF.
    * - DR11
      - Implementation. The plan's 23,000 cells for the node unit, fork search and path manager became 62,752,
        because every slot selects its metric, codeword, registers and node-entry path from 16 candidates and each
@@ -135,5 +136,21 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
        decision or a slower fetch would arm the next node after the previous node's one-cycle done pulse, and
        the block would hang. Today the fallback branch is unreachable.
      - low
-     - None; the margin is recorded here so that a change to the fetch or decision latency is checked against it.
-     - Coverage answer in the plan; no test can reach the branch.
+     - The last word of a descent is held on the list port until the next entry has been checked, so the next
+       node is always armed when node_done comes, and the branch for a descent that ends with no node armed is
+       removed. The hold costs no cycle today, because the entry is checked in time.
+     - Bench runs hold every block to the model's cycle count. A build with the entry fetch slowed by six cycles
+       hung in runs mixed, noisy and pc before the fix, and decodes every block of them after it.
+   * - DR16
+     - Implementation, from randomized schedules. The output walk read the schedule up to the last entry, past the
+       last information bit. When a code ends in ten or more one-leaf frozen nodes (N = 32, K = 22: rate-1 nodes
+       of 16, 4 and 2 leaves, then rate-0 leaves 22 to 31), the walk still ran after the last output beat, and
+       the next block's first entry reads met it on the shared schedule port. The next block then read the walk's
+       entry in place of its own and was dropped as a schedule error, with no output. A schedule error also gave
+       no output at all, so the receiver could not tell a dropped block from a slow one.
+     - high
+     - The walk stops with the last information bit. A schedule error ends its block with a header alone (bit 30
+       set, CRC pass 0, ``dec_last`` on the header), held back until the block has arrived in full, so a block
+       that is dropped later in its input still gives no output.
+     - Bench run randsched (valid codes, codes with random free fields and random entries, against the model);
+       model tests of the error header.

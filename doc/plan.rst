@@ -447,16 +447,17 @@ The root clock gate on core_clk is an ICG whose enable is the OR of the synchron
 output pending, a ring transaction pending on the core side and an input block being received. The reset term is
 needed because every flop resets synchronously, so a gated flop needs clock edges during reset. The input unit,
 the reset synchronizers, the handshake receivers and the gate enable logic run on the ungated clock. Every SRAM
-read and write clock has a gate of its own, enabled for the cycle of an access or during reset. The gates of the
-channel banks and the schedule memory hang on the ungated clock. The gates of the core's memories sit behind the
-root gate, because the core has only the gated clock. The scan enable forces every gate open in the shift mode.
+read and write clock has a gate of its own, enabled for the cycle of an access or during reset, and every one of
+them hangs on the ungated clock. The gates of the core's memories also take the root gate's enable as a term, so
+they pass the same edges as they would behind the root gate. The scan enable forces every gate open in the shift
+mode.
 
 The macros need 50 ps of hold at every corner, so they are clocked ahead of the registers rather than with them.
 The SRAM gates leave the clock nets while the register tree is built, and each gets a buffer to drive its macro
 pin. Each group of macros (west, north, south, east) then gets a branch of its own from its domain's root net, with
 delay added until the group is clocked ahead of the register mean. The register tree is BUFx12 on M5 wiring, and
-ring_clk has a tree of its own. The macros on the ungated clock come out 45 to 73 ps ahead at SS, and those behind
-the root gate only 9 to 48 ps ahead (run clock-tree-global-route), which the design review records as DR10.
+ring_clk has a tree of its own. In run clock-tree-global-route the macros on the ungated clock came out 45 to 73 ps
+ahead at SS, and those then behind the root gate only 9 to 48 ps ahead, which the design review records as DR10.
 
 Scan
 ----

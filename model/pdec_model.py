@@ -461,8 +461,8 @@ def unpack_llr_word(word):
     return [((word >> (8 * lane) & 0xFF) ^ 0x80) - 0x80 for lane in range(8)]
 
 
-def pack_header(tag, info_bits, crc_pass, code_type):
-    return tag | info_bits << 16 | int(crc_pass) << 27 | code_type << 28
+def pack_header(tag, info_bits, crc_pass, code_type, sched_error=False):
+    return tag | info_bits << 16 | int(crc_pass) << 27 | code_type << 28 | int(sched_error) << 30
 
 
 def output_beats(tag, info_bits, crc_pass, code_type, bits):
@@ -551,7 +551,10 @@ def run_stream(beats, memory):
         try:
             result.beats += decode_block(descriptor, llrs, memory)
         except ScheduleError:
+            # the block ends with its header alone
             result.schedule_errors += 1
+            header = pack_header(descriptor["tag"], descriptor["info_bits"], False, CODE_POLAR, sched_error=True)
+            result.beats.append((header, True))
     return result
 
 

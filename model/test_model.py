@@ -462,11 +462,13 @@ def test_schedule_info_count():
         for wrong in {info_bits - 1, info_bits + 1, info_bits + code.pc_total} - {info_bits}:
             expect_failure(lambda: model.read_schedule(memory, 0, code.log_size, wrong), model.ScheduleError)
         bits, llrs = make_block(code, rng)
-        for descriptor_k, outputs in ((info_bits, 1), (info_bits - 1, 0), (info_bits + 1, 0)):
+        for descriptor_k, decoded in ((info_bits, True), (info_bits - 1, False), (info_bits + 1, False)):
             block = model.Block(0, code.log_size, descriptor_k, crc_type, 0, 5, list(llrs))
             result = model.run_stream(block.beats(), memory)
-            assert result.accepted == 1 and result.schedule_errors == 1 - outputs
-            assert sum(last for _, last in result.beats) == outputs
+            assert result.accepted == 1 and result.schedule_errors == int(not decoded)
+            assert sum(last for _, last in result.beats) == 1
+            if not decoded:
+                assert result.beats == [(model.pack_header(5, descriptor_k, False, 0) | 1 << 30, True)]
 
 
 def test_schedule_start_limit():
@@ -482,7 +484,7 @@ def test_schedule_start_limit():
     memory = {schedule.SCHED_CODE_LIMIT + offset: word for offset, word in enumerate(words)}
     block = model.Block(0, 5, 16, CRC_6, schedule.SCHED_CODE_LIMIT, 3, [20] * 32)
     result = model.run_stream(block.beats(), memory)
-    assert result.schedule_errors == 1 and result.beats == []
+    assert result.schedule_errors == 1 and result.beats == [(0x4010_0003, True)]
 
 
 # DECODER CHECKS

@@ -32,6 +32,7 @@ module pdec
   logic core_rst;
   logic ring_rst;
   logic gated_clk;
+  logic core_clock_enable;
   logic block_in_flight;
   logic output_pending;
   logic ring_pending;
@@ -49,7 +50,8 @@ module pdec
     .input_receiving(input_receiving),
     .core_rst(core_rst),
     .ring_rst(ring_rst),
-    .core_gated_clk(gated_clk)
+    .core_gated_clk(gated_clk),
+    .core_clock_enable(core_clock_enable)
   );
 
   // INPUT STREAM
@@ -148,7 +150,6 @@ module pdec
     .blk_start(blk_start),
     .blk_done(blk_done),
     .core_busy(core_busy),
-    .core_sched_error(sched_error_event),
     .core_abort(core_abort),
     .small_start(small_start),
     .small_desc(small_desc),
@@ -194,6 +195,8 @@ module pdec
 
   pdec_core core (
     .clk(gated_clk),
+    .ram_clk(core_clk),
+    .ram_clock_enable(core_clock_enable),
     .rst(core_block_rst),
     .scan_en(scan_en),
     .blk_valid(blk_valid),

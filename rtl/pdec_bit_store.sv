@@ -3,6 +3,8 @@ module pdec_bit_store
   import pdec_pkg::*;
 (
   input  logic clk,
+  input  logic ram_clk,                // ungated core clock for the macro clock gates
+  input  logic ram_clock_enable,
   input  logic rst,
   input  logic scan_en,
 
@@ -99,7 +101,8 @@ module pdec_bit_store
   end
 
   pdec_regfile_128x64 memory (
-    .clk(clk),
+    .clk(ram_clk),
+    .clock_enable(ram_clock_enable),
     .rst(rst),
     .scan_en(scan_en),
     .read_enable(read_enable),

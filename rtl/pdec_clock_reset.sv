@@ -13,7 +13,8 @@ module pdec_clock_reset (
 
   output logic core_rst,
   output logic ring_rst,
-  output logic core_gated_clk
+  output logic core_gated_clk,
+  output logic core_clock_enable          // root enable, also a term of every core SRAM gate
 );
 
   // RESET SYNCHRONIZERS
@@ -40,13 +41,11 @@ module pdec_clock_reset (
 
   // ROOT CLOCK GATE
   // Reset is an enable term so that gated flops with a synchronous reset see edges while it is asserted.
-  logic root_enable;
-
-  assign root_enable = core_rst | block_in_flight | output_pending | ring_pending | input_receiving;
+  assign core_clock_enable = core_rst | block_in_flight | output_pending | ring_pending | input_receiving;
 
   pdec_clock_gate root_gate (
     .clk(core_clk),
-    .enable(root_enable),
+    .enable(core_clock_enable),
     .scan_en(scan_en),
     .gated_clk(core_gated_clk)
   );

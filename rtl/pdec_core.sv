@@ -3,6 +3,8 @@ module pdec_core
   import pdec_pkg::*;
 (
   input  logic clk,
+  input  logic ram_clk,                  // ungated core clock for the macro clock gates
+  input  logic ram_clock_enable,
   input  logic rst,
   input  logic scan_en,
 
@@ -108,6 +110,7 @@ module pdec_core
   logic trace_done;
   logic out_start;
   logic out_crc_pass;
+  logic out_sched_error;
   logic out_done;
   logic [7:0] block_sched_start;
   logic [10:0] block_info_bits;
@@ -152,6 +155,7 @@ module pdec_core
     .trace_done(trace_done),
     .out_start(out_start),
     .out_crc_pass(out_crc_pass),
+    .out_sched_error(out_sched_error),
     .out_done(out_done),
     .block_sched_start(block_sched_start),
     .block_info_bits(block_info_bits),
@@ -218,6 +222,8 @@ module pdec_core
 
   pdec_stage_store stage_store (
     .clk(clk),
+    .ram_clk(ram_clk),
+    .ram_clock_enable(ram_clock_enable),
     .rst(rst),
     .scan_en(scan_en),
     .block_start(list_block_start),
@@ -285,6 +291,8 @@ module pdec_core
   // PARTIAL SUMS
   pdec_psum psum (
     .clk(clk),
+    .ram_clk(ram_clk),
+    .ram_clock_enable(ram_clock_enable),
     .rst(rst),
     .scan_en(scan_en),
     .hold(hold),
@@ -349,6 +357,8 @@ module pdec_core
 
   pdec_bit_store bit_store (
     .clk(clk),
+    .ram_clk(ram_clk),
+    .ram_clock_enable(ram_clock_enable),
     .rst(rst),
     .scan_en(scan_en),
     .node_done(node_done),
@@ -397,6 +407,7 @@ module pdec_core
     .info_bits(block_info_bits),
     .tag(block_tag),
     .crc_pass(out_crc_pass),
+    .sched_error(out_sched_error),
     .done(out_done),
     .crc_fail_event(crc_fail_event),
     .sched_read(out_sched_read),

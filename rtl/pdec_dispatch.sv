@@ -18,7 +18,6 @@ module pdec_dispatch
   input  logic blk_start,
   input  logic blk_done,
   input  logic core_busy,
-  input  logic core_sched_error,
   output logic core_abort,               // registered, resets the polar core for one cycle
 
   output logic small_start,
@@ -60,16 +59,15 @@ module pdec_dispatch
     IDLE = 3'd0,
     RUN_POLAR = 3'd1,
     RUN_SMALL = 3'd2,
-    RELEASE = 3'd3,                      // decoder finished early, block still arriving
-    ABORT = 3'd4,
-    SETTLE = 3'd5
+    ABORT = 3'd3,
+    SETTLE = 3'd4
   } state_t;
 
   state_t state;
   logic polar_owner;
   logic is_polar;
   logic is_small;
-  logic polar_end;
+  logic polar_output_open;
 
   assign is_polar = head_descriptor.code_type == CODE_POLAR;
   assign is_small = head_descriptor.code_type == CODE_SMALL;
@@ -83,16 +81,15 @@ module pdec_dispatch
   assign small_desc = head_descriptor;
 
   // END
-  // A schedule error ends a polar block as well. Its buffer is released only once the block has been received in
-  // full, because the input unit still writes to it until then.
-  assign polar_end = blk_done || core_sched_error;
+  // A schedule error can end a polar block while it still arrives. Its header is held back until the block is
+  // complete, so that a block dropped later in its input gives no output.
+  assign polar_output_open = state != RUN_POLAR || head_complete;
 
   always_comb begin
     head_free = 1'b0;
     case (state)
-      RUN_POLAR: head_free = polar_end && !head_abort && head_complete;
+      RUN_POLAR: head_free = blk_done;
       RUN_SMALL: head_free = small_done;
-      RELEASE: head_free = !head_abort && head_complete;
       default: head_free = 1'b0;
     endcase
   end
@@ -119,19 +116,12 @@ module pdec_dispatch
         RUN_POLAR: begin
           if (head_abort) begin
             state <= ABORT;
-          end else if (polar_end && head_complete) begin
+          end else if (blk_done) begin
             state <= SETTLE;
-          end else if (polar_end) begin
-            state <= RELEASE;
           end
         end
         RUN_SMALL: begin
           if (small_done) begin
-            state <= SETTLE;
-          end
-        end
-        RELEASE: begin
-          if (head_abort || head_complete) begin
             state <= SETTLE;
           end
         end
@@ -156,10 +146,10 @@ module pdec_dispatch
   assign chan_read_enable = route_polar ? core_chan_read_enable : small_chan_read_enable;
   assign chan_read_address = route_polar ? core_chan_read_address : small_chan_read_address;
 
-  assign out_valid = route_polar ? core_out_valid : small_out_valid;
+  assign out_valid = route_polar ? core_out_valid && polar_output_open : small_out_valid;
   assign out_data = route_polar ? core_out_data : small_out_data;
   assign out_last = route_polar ? core_out_last : small_out_last;
-  assign core_out_ready = route_polar && out_ready;
+  assign core_out_ready = route_polar && out_ready && polar_output_open;
   assign small_out_ready = !route_polar && out_ready;
 
   assign had_valid = route_polar ? core_had_valid : small_had_valid;

@@ -287,6 +287,7 @@ module pdec_llr_in
     for (genvar h = 0; h < 2; h++) begin : half
       pdec_regfile_64x64 channel_ram (
         .clk(clk),
+        .clock_enable(1'b1),
         .rst(rst),
         .scan_en(scan_en),
         .read_enable(chan_read_enable && head_pointer == 1'(b)),

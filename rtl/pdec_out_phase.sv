@@ -10,6 +10,7 @@ module pdec_out_phase
   input  logic [10:0] info_bits,
   input  logic [15:0] tag,
   input  logic crc_pass,
+  input  logic sched_error,              // header alone, with its schedule error bit
   output logic done,
   output logic crc_fail_event,
 
@@ -48,8 +49,8 @@ module pdec_out_phase
       crc_fail_event <= out_valid && out_ready && out_last && !crc_pass;
       if (start) begin
         out_valid <= 1'b1;
-        out_data <= {2'b00, CODE_POLAR, crc_pass, info_bits, tag};
-        out_last <= 1'b0;
+        out_data <= {1'b0, sched_error, CODE_POLAR, crc_pass, info_bits, tag};
+        out_last <= sched_error;
       end else if (beat_free) begin
         out_valid <= emit;
         out_data <= emit_data;
@@ -73,6 +74,8 @@ module pdec_out_phase
   logic entry_forking;
   logic entry_opens_group;
   logic fetch;
+  logic pack_valid;
+  logic ending;
 
   assign entry = sched_read_data;
   assign entry_forking = entry.node_type != NODE_RATE0;
@@ -122,7 +125,7 @@ module pdec_out_phase
       group_read <= 1'b0;
       node_active <= 1'b0;
     end else if (start) begin
-      walking <= 1'b1;
+      walking <= !sched_error;
       more_entries <= 1'b1;
       entry_valid <= 1'b0;
       group_read <= 1'b0;
@@ -170,6 +173,12 @@ module pdec_out_phase
           node_slot <= slot_group[3 * fork_index[3:0] +: 3];
         end
       end
+
+      // The walk stops with the last information bit. Frozen nodes after it are not read, because the next block
+      // may already fetch its first entries through the same port.
+      if (pack_valid && ending) begin
+        walking <= 1'b0;
+      end
     end
   end
 
@@ -202,7 +211,6 @@ module pdec_out_phase
   logic [2:0] data_slot;
   logic [7:0] selected;
   logic [7:0] compact;
-  logic pack_valid;
   logic [7:0] pack_bits;
   logic [3:0] pack_count;
   logic [30:0] pending;
@@ -211,7 +219,6 @@ module pdec_out_phase
   logic [39:0] merged;
   logic [5:0] merged_count;
   logic [10:0] total_next;
-  logic ending;
 
   // The compaction is planned from the mask at the read, so only a select per bit follows the RAM.
   logic [7:0][2:0] plan_source;

@@ -1,6 +1,7 @@
 // Two-port 128x64 register file with a clock gate on each port.
 module pdec_regfile_128x64 (
   input  logic clk,                  // ungated core clock
+  input  logic clock_enable,         // root gate enable of the core
   input  logic rst,
   input  logic scan_en,
   input  logic read_enable,
@@ -15,17 +16,18 @@ module pdec_regfile_128x64 (
   logic write_clk;
 
   // CLOCK GATES
-  // Both gates open during reset so that the macro pins see clock edges.
+  // Both gates open during reset so that the macro pins see clock edges. The root enable is a term of each, so
+  // the gates hang on the ungated clock and still pass only the edges that the root gate would.
   pdec_clock_gate read_gate (
     .clk(clk),
-    .enable(read_enable | rst),
+    .enable((read_enable | rst) & clock_enable),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
 
   pdec_clock_gate write_gate (
     .clk(clk),
-    .enable(write_enable | rst),
+    .enable((write_enable | rst) & clock_enable),
     .scan_en(scan_en),
     .gated_clk(write_clk)
   );

@@ -38,6 +38,7 @@ module pdec_sched_ctrl
   input  logic trace_done,
   output logic out_start,
   output logic out_crc_pass,
+  output logic out_sched_error,
   input  logic out_done,
   output logic [7:0] block_sched_start,
   output logic [10:0] block_info_bits,
@@ -145,7 +146,7 @@ module pdec_sched_ctrl
     BLOCK_WINNER = 3'd2,
     BLOCK_TRACE = 3'd3,
     BLOCK_OUTPUT = 3'd4,
-    BLOCK_ABORT = 3'd5
+    BLOCK_ERROR = 3'd5                                 // header alone, schedule error
   } block_state_t;
 
   typedef enum logic [1:0] {
@@ -188,6 +189,8 @@ module pdec_sched_ctrl
 
   // ENTRY FETCH AND CHECK
   // Entries are fetched one ahead of the node being armed. The checks run a cycle after the read data arrives.
+  // The last word of a descent is not handed to the list unit before the next entry is checked, so the next node
+  // is always armed when node_done comes, whatever the fetch and decision latencies.
   logic fetch_pending;
   logic raw_valid;
   sched_entry_t raw_entry;
@@ -201,6 +204,7 @@ module pdec_sched_ctrl
   logic [10:0] info_count;
 
   logic next_valid;
+  logic next_missing;
   sched_entry_t next_entry;
   logic next_error;
   logic [3:0] next_zeros;
@@ -613,8 +617,8 @@ module pdec_sched_ctrl
   assign parked = issue.valid && descent == DESCENT_ARMED;
   assign release_parked = parked && start_event && !cur_error;
 
-  assign hold = out.valid && out.to_list && !llr_ready;
-  assign accept_last = out.valid && out.to_list && out.last && llr_ready;
+  assign hold = out.valid && out.to_list && (!llr_ready || next_missing);
+  assign accept_last = out.valid && out.to_list && out.last && llr_ready && !next_missing;
 
   assign emit_issue = emit == EMIT_ISSUE && (emit_allowed || park) && !hold && gap == 3'd0 && input_ready;
   assign emit_ahead = emit == EMIT_AHEAD && (emit_allowed || park) && !hold;
@@ -717,6 +721,7 @@ module pdec_sched_ctrl
 
   // DESCENT STATE
   assign descent_end = accept_last;
+  assign next_missing = out.last && !cur.last && !next_valid;
   assign arm = next_valid && (descent == DESCENT_EMPTY || (descent == DESCENT_RUNNING && descent_end && !cur.last));
 
   always_ff @(posedge clk) begin
@@ -745,10 +750,8 @@ module pdec_sched_ctrl
           if (descent_end) begin
             if (cur.last) begin
               descent <= DESCENT_FINISHED;
-            end else if (arm) begin
-              descent <= DESCENT_ARMED;
             end else begin
-              descent <= DESCENT_EMPTY;
+              descent <= DESCENT_ARMED;
             end
           end
         end
@@ -811,10 +814,10 @@ module pdec_sched_ctrl
         BLOCK_DECODE: begin
           // The information count is complete once the last node is armed, long before its node_done.
           if (start_event && cur_error) begin
-            block_state <= BLOCK_ABORT;
+            block_state <= BLOCK_ERROR;
           end else if (descent == DESCENT_FINISHED && node_done) begin
             if (info_count != block_info_bits) begin
-              block_state <= BLOCK_ABORT;
+              block_state <= BLOCK_ERROR;
             end else begin
               block_state <= BLOCK_WINNER;
               block_end <= 1'b1;
@@ -832,6 +835,7 @@ module pdec_sched_ctrl
           if (trace_done) begin
             block_state <= BLOCK_OUTPUT;
             out_start <= 1'b1;
+            out_sched_error <= 1'b0;
           end
         end
         BLOCK_OUTPUT: begin
@@ -841,7 +845,10 @@ module pdec_sched_ctrl
           end
         end
         default: begin
-          block_state <= BLOCK_IDLE;
+          block_state <= BLOCK_OUTPUT;
+          out_start <= 1'b1;
+          out_crc_pass <= 1'b0;
+          out_sched_error <= 1'b1;
           sched_error_event <= 1'b1;
         end
       endcase
@@ -891,7 +898,7 @@ module pdec_sched_ctrl
   assign out_flop_write = out.valid && out.flop_write;
   assign out_flop_stage = out.flop_stage;
 
-  assign llr_valid = out.valid && out.to_list;
+  assign llr_valid = out.valid && out.to_list && !next_missing;
   assign llr_index = out.index;
   assign llr_last = out.last;
 

@@ -3,6 +3,8 @@ module pdec_stage_store
   import pdec_pkg::*;
 (
   input  logic clk,
+  input  logic ram_clk,                // ungated core clock for the macro clock gates
+  input  logic ram_clock_enable,
   input  logic rst,
   input  logic scan_en,
 
@@ -137,7 +139,8 @@ module pdec_stage_store
   for (genvar m = 0; m < PATHS; m++) begin : path
     for (genvar h = 0; h < 2; h++) begin : half
       pdec_regfile_64x64 bank (
-        .clk(clk),
+        .clk(ram_clk),
+        .clock_enable(ram_clock_enable),
         .rst(rst),
         .scan_en(scan_en),
         .read_enable(read_enable[m]),
