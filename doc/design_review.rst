@@ -152,5 +152,44 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
      - The walk stops with the last information bit. A schedule error ends its block with a header alone (bit 30
        set, CRC pass 0, ``dec_last`` on the header), held back until the block has arrived in full, so a block
        that is dropped later in its input still gives no output.
-     - Bench run randsched (valid codes, codes with random free fields and random entries, against the model);
-       model tests of the error header.
+     - The randomized schedules that the malformed run plays after its own blocks (valid codes, codes with random
+       free fields, random entries, and two blocks of this shape, at least one followed at once by another),
+       against the model; model tests of the error header.
+   * - DR17
+     - Third reading, P = 4 data path. The list unit takes a rate-0 word over two cycles with eight paths and a REP
+       word over up to four, while the halves of the next word follow back to back. If the output register took
+       the next low half during that time, half of the paths would be judged on a mixed word.
+     - high
+     - No change. The list unit's ready freezes the output register, the PE input registers and the next low
+       token for as long as it takes the word, so the register holds a whole word until it is taken.
+     - Bench runs noisy, pc, saturated and mixed at P = 4, bit- and cycle-exact.
+   * - DR18
+     - Third reading, P = 4 data path. The chained stage-3 step was said to start a cycle after the high half yet
+       to take the high token's PE results, and only a stage-4 f step was covered. A 4-leaf node behind a stage-4
+       g step would decode from a bubble.
+     - high
+     - One rule for every stage-4 step, f or g: the stage-3 inputs are loaded at the end of the high token's PE
+       cycle from the output register's low half and the high token's results, and flop stage 3 is written whole
+       from the output register.
+     - Bench runs workload, pc and noisy at P = 4.
+   * - DR19
+     - Third reading, P = 4 data path. The root pass-through step at P = 4 was not defined, so a 32-leaf code
+       decoded as one SPC node could hand the list unit LLRs 0 to 3 beside 16 to 19.
+     - medium
+     - The pass-through takes operand b alone, from the channel bank that its word lies in, so two tokens a word
+       keep index order. The plan says so.
+     - Bench run malformed at P = 4 (root-only codes).
+   * - DR20
+     - Third reading, P = 4 data path. The gaps between steps at P = 4 were left to the model, which the bench
+       holds the RTL to, so the plan did not give them.
+     - medium
+     - The cycle budget gives them: 4 cycles after a g step, the root step or an f step at stage 5, 2 after an f
+       step at stage 6, 1 after an f step at stage 7 or more.
+     - Model test of the P = 4 timing (fails with the P = 8 gaps); with cycle files made from a gap of 3 after
+       stage 6, 5 of the 12 bench runs failed at P = 4.
+   * - DR21
+     - Third reading, P = 4 data path. A g step parked while the list unit finishes a node must not load the held
+       beta word or the stack before its release, or its high half would take partial sums from before the fork.
+     - low
+     - Stated in the plan. Bank and partial-sum reads of a parked step wait for the release in the RTL.
+     - Bench at P = 4 (every run with forking nodes).

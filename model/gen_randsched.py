@@ -191,6 +191,12 @@ def build():
         case.good(scrambled)
     case.good(RandomCode(10, CRC_NONE, scramble_free_fields(rng, pack_nodes([[REP, 6, 64 * i, 0] for i in range(16)]))))
 
+    # Ten one-leaf frozen nodes after the last information leaf, twice, so that one of them is followed at once by
+    # another block: the output walk of such a code once shared the schedule port with the next block's first fetch
+    tail = [[RATE1, 4, 0, 0], [RATE1, 2, 16, 0], [RATE1, 1, 20, 0]] + [[RATE0, 0, leaf, 0] for leaf in range(22, 32)]
+    case.good(RandomCode(5, CRC_6, pack_nodes(tail)))
+    case.good(RandomCode(5, CRC_6, pack_nodes(tail)))
+
     # Random decompositions that keep the rules, some with PC leaves and random free fields, two blocks each
     shapes = 0
     while shapes < 8:
@@ -272,14 +278,12 @@ def build():
 
 def expected_output(case):
     beats = []
-    decoded = []
     cycle_counts = []
     for block in case.blocks:
         descriptor = model.unpack_descriptor(block.descriptor())
         try:
             output = model.decode_block(descriptor, block.llrs, case.memory)
             beats += output
-            decoded += output
             nodes = model.read_schedule(case.memory, block.sched_start, block.log_n, block.info_bits)
             cycle_counts.append({pe_count: model.polar_timing(nodes, block.log_n, block.info_bits, pe_count).total
                                  for pe_count in (4, 8)})
@@ -288,20 +292,20 @@ def expected_output(case):
             header = model.pack_header(block.tag, block.info_bits, False, model.CODE_POLAR) | SCHED_ERROR_BIT
             beats.append((header, True))
             cycle_counts.append({4: NO_CYCLE_COUNT, 8: NO_CYCLE_COUNT})
-    return beats, decoded, cycle_counts
+    return beats, cycle_counts
 
 
 def write_randsched(directory):
     case = build()
-    beats, decoded, cycle_counts = expected_output(case)
+    beats, cycle_counts = expected_output(case)
 
     # The model's own stream pass must agree on the accepted blocks and the schedule errors
     stream = model.run_stream(case.beats, case.memory)
     if stream.accepted != len(case.blocks) or stream.dropped or stream.schedule_errors != case.errors:
         raise RuntimeError(f"stream pass: {stream.accepted} accepted, {stream.dropped} dropped, "
                            f"{stream.schedule_errors} schedule errors, expected {len(case.blocks)}, 0, {case.errors}")
-    if decoded != stream.beats:
-        raise RuntimeError("decoded blocks differ from the model's stream pass")
+    if beats != stream.beats:
+        raise RuntimeError("expected output differs from the model's stream pass")
 
     sched = [address << 64 | word for address, word in sorted(case.memory.items())]
     write_hex(directory / "randsched_sched.hex", sched, 18)
