@@ -140,7 +140,10 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
        node is always armed when node_done comes, and the branch for a descent that ends with no node armed is
        removed. The hold costs no cycle today, because the entry is checked in time.
      - Bench runs hold every block to the model's cycle count. A build with the entry fetch slowed by six cycles
-       hung in runs mixed, noisy and pc before the fix, and decodes every block of them after it.
+       hung in runs mixed, noisy and pc before the fix, and decodes every block of them after it. An assertion
+       in the schedule controller stops the bench when a descent ends before the next node is armed or a done
+       finds no armed node; with the fetch slowed and the hold removed it fired in 10 of the 12 runs, all but
+       small and idle.
    * - DR16
      - Implementation, from randomized schedules. The output walk read the schedule up to the last entry, past the
        last information bit. When a code ends in ten or more one-leaf frozen nodes (N = 32, K = 22: rate-1 nodes

@@ -855,6 +855,22 @@ module pdec_sched_ctrl
     end
   end
 
+  // DONE HANDOVER CHECK
+  // A descent may end only with the next node armed, so that the list unit's done always finds a node to start or
+  // ends the block after the last one. A done that found neither would be lost and hang the block.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && descent == DESCENT_RUNNING && descent_end) begin
+      assert (cur.last || arm)
+        else $error("descent ended before the next node was armed");
+    end
+    if (!rst && node_done) begin
+      assert (descent == DESCENT_ARMED || descent == DESCENT_FINISHED)
+        else $error("node done with no node armed and the descent not finished (state %0d)", descent);
+    end
+  end
+`endif
+
   // NODE END
   // Pointers of the stages the finished node's descent wrote become the node's own, and the next g step's stage
   // becomes the path's own.
