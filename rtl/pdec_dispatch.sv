@@ -82,8 +82,9 @@ module pdec_dispatch
 
   // END
   // A schedule error can end a polar block while it still arrives. Its header is held back until the block is
-  // complete, so that a block dropped later in its input gives no output.
-  assign polar_output_open = state != RUN_POLAR || head_complete;
+  // complete, so that a block dropped later in its input gives no output. The gate stays shut in ABORT, because
+  // the core still offers the header in that cycle and is only cleared by core_abort at its end.
+  assign polar_output_open = state == RUN_POLAR ? head_complete : state != ABORT;
 
   always_comb begin
     head_free = 1'b0;
