@@ -58,7 +58,8 @@ package pdec_pkg;
 
   // OUTPUT HEADER, first beat of every output block
   typedef struct packed {
-    logic [1:0] reserved;         // 31:30
+    logic reserved;               // 31
+    logic sched_error;            // 30, header alone
     logic [1:0] code_type;        // 29:28
     logic crc_pass;               // 27
     logic [10:0] info_bits;       // 26:16
