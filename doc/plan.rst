@@ -165,7 +165,7 @@ Units and pipeline
        positions of consecutive nodes, and runs the pipeline tokens and the handshake with the list unit.
    * - f/g array and crossbar
      - ``pdec_fg_array``, ``pdec_fg_pe``, ``pdec_path_crossbar``
-     - Eight lanes of eight PEs with input and output registers. For each lane the crossbar selects one of eight
+     - Eight lanes of P PEs with input and output registers. For each lane the crossbar selects one of eight
        bank pairs, the flop stages or the channel pair, by the lane's stage pointer.
    * - Stage store
      - ``pdec_stage_store``
@@ -360,59 +360,76 @@ every bench run with ``PDEC_PE_COUNT`` set to 4 against the model's P = 4 cycle 
 Size
 ----
 
-The synthesis of the trial-placement run (runs/), with the hierarchy kept for counting, gave these cells by unit. The flat netlist that the flow places has 130,220 cells. The plan's
-estimate is beside it, and the list logic is where the two part.
+P was chosen from synthesis at both values, with the hierarchy kept for counting and the flow's synthesis script
+of commit 26ec2f3 at the 1,176 ps clock. The RTL is the same apart from the package's PE count.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Area (um2)
-     - Plan's estimate
+     - Cells at P = 8
+     - Cells at P = 4
+     - First estimate
    * - f/g array with lane registers
-     - 20,018
-     - 2,380
+     - 20,621
+     - 12,410
      - 12,000
-   * - Crossbar, stage store and flop stages
-     - 17,972
-     - 5,698, with 3,750 of macros
-     - 7,000
+   * - Crossbar
+     - 9,867
+     - 8,036
+     - 7,000 with the stage store
+   * - Stage store and flop stages
+     - 10,322
+     - 10,362
+     - in the crossbar's row
    * - Node unit with the least-reliable search
      - 25,537
-     - 3,310
+     - 25,537
      - 15,000 with the Hadamard array and small-block decoder
    * - Path manager with the fork sort, CRC and PC checks and the list unit's control
-     - 37,215
-     - 4,240
+     - 37,272
+     - 37,134
      - 8,000
-   * - Partial sums, decoded bits, trace and output phase
-     - 12,988
-     - 2,066, with 550 of macros
-     - 4,000
+   * - Partial sums
+     - 7,530
+     - 7,619
+     - 4,000 with the next row
+   * - Decoded bits, trace and output phase
+     - 5,590
+     - 5,590
+     - in the previous row
    * - Schedule controller
-     - 3,686
-     - 467
-     - in the next row
-   * - Hadamard array and small-block decoder
-     - 7,982
-     - 1,097
-     - in the node unit's row
+     - 4,853
+     - 4,933
+     - 5,000 with the next row
    * - Interfaces, ring, registers and top level
-     - 5,389
-     - 2,278, with 1,638 of macros
-     - 5,000
-   * - Total
-     - 130,787
-     - 21,500, with 5,946 of macros
+     - 5,362
+     - 5,362
+     - in the previous row
+   * - Hadamard array and small-block decoder
+     - 7,344
+     - 7,575
+     - in the node unit's row
+   * - Total, hierarchy kept
+     - 134,298
+     - 124,558
      - 51,000
+   * - Flat netlist
+     - 133,803
+     - 123,968
+     -
 
-The list logic takes 62,752 cells against the plan's 23,000. Most of it is the selection of survivors: every one of
-the eight slots picks its metric, codeword, registers and node-entry path from 16 candidates in the fork step's
-second cycle, and each of the eight least-reliable searches keeps the magnitudes of a 32-leaf node. The f/g array
-is larger because each PE has its own input and output registers and a saturating adder. The block is therefore
-about 2.5 times the planned 50,000 cells. P = 4 would remove about 6,000, so P stays at 8. The locked planned size
-of 100,000 cells allows up to 150,000 synthesized cells, which the design meets.
+At P = 4 the array has half the PEs and half the input registers, and a crossbar lane carries half a bank word, so
+the block is 9,835 cells smaller. The (1,024, 512) block takes 2,997 cycles, which gives 3,797 against the goal of
+4,400 for block cycles plus 200 per PE. P = 4 comes nearer the planned size and keeps the cycle goal, so P is 4.
+P = 8 stays buildable, and ``make bench-p8`` runs its bench.
+
+The list logic is most of the difference from the first estimate. Every one of the eight slots picks its metric,
+codeword, registers and node-entry path from 16 candidates in the fork step's second cycle, and each of the eight
+least-reliable searches keeps the magnitudes of a 32-leaf node. These do not depend on P. The planned size is
+therefore about 124,000 synthesized cells, and about 135,000 once placement adds scan, the clock tree and repair,
+against the 50,000 of the first estimate. The locked planned size of 100,000 cells allows up to 150,000
+synthesized cells.
 
 Floorplan
 ---------
