@@ -361,5 +361,6 @@ Cycle count
 
 For a block that enters an idle decoder, with ``llr_valid`` high in every cycle and ``dec_ready`` high, the number
 of ``core_clk`` cycles from the descriptor's transfer to the transfer of the last output beat is fixed by the code
-and given by the model's cycle function. An N = 1024, K = 512 block takes at most 2,800 cycles at eight PEs per path
-and about 3,600 at four.
+and given by the model's cycle function. The block is built with four PEs per path, and the (1,024, 512) code of
+the workload run takes 2,997 cycles, against a limit of about 3,600. A build with eight PEs per path takes 2,301
+cycles against 2,800.
