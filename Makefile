@@ -4,7 +4,7 @@ BUILD_DIR ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE ?= flow/pdec.sdc
 CLOCK_PERIOD_PS ?= 1176
-OPENROAD ?= openroad -threads 4 -no_init -no_splash -exit
+OPENROAD ?= openroad -threads 8 -no_init -no_splash -exit
 YOSYS ?= yosys
 
 export BUILD_DIR FLOW_HOME SDC_FILE CLOCK_PERIOD_PS
@@ -27,7 +27,9 @@ KIT_SETUP := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/openRo
   $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
 PLATFORM_FILES := $(addprefix $(BUILD_DIR)/platform/,asap7_tech_1x_201209.lef make_tracks.tcl rcx_patterns.rules setRC.tcl)
 LIBRARIES := $(PLATFORM_FILES) $(KIT_LEF) $(KIT_LIBERTY)
-PLACE_INPUTS := flow/place.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/pdn/pdec.odb $(LIBRARIES) \
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/lib.tcl $(BUILD_DIR)/pdn/pdec.odb $(LIBRARIES) \
+  $(sort $(SDC_FILE) $(wildcard flow/*.sdc))
+PLACE_INPUTS := flow/place.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/global_place/pdec.odb $(LIBRARIES) \
   $(sort $(SDC_FILE) $(wildcard flow/*.sdc))
 
 # STAGE RUNNER
@@ -53,7 +55,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all setup synth floorplan scan pdn place
+.PHONY: all setup synth floorplan scan pdn global_place place
 all: place
 
 setup:
@@ -71,7 +73,11 @@ scan: floorplan
 pdn: scan
 	$(call run_stage,pdn,flow/pdn.tcl flow/lib.tcl $(BUILD_DIR)/scan/pdec.odb $(LIBRARIES),$(OPENROAD) flow/pdn.tcl)
 
-place: pdn
+# Global placement is a stage of its own, so that CI can stop there with a saved database.
+global_place: pdn
+	$(call run_stage,global_place,$(GLOBAL_PLACE_INPUTS),$(OPENROAD) flow/global_place.tcl)
+
+place: global_place
 	$(call run_stage,place,$(PLACE_INPUTS),$(OPENROAD) flow/place.tcl)
 
 include flow/ci.mk
@@ -80,7 +86,7 @@ include flow/bench.mk
 # CLOCK TREE, ROUTING AND FINISHING
 KIT_FAST_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*)
 SDC_FILES := $(sort $(SDC_FILE) $(wildcard flow/*.sdc))
-STITCH_INPUTS := flow/stitch.tcl flow/lib.tcl $(BUILD_DIR)/place/pdec.odb $(LIBRARIES)
+STITCH_INPUTS := flow/stitch.tcl flow/lib.tcl flow/check_floorplan.py $(BUILD_DIR)/place/pdec.odb $(LIBRARIES)
 CTS_INPUTS := flow/cts.tcl flow/clock_report.tcl flow/lib.tcl $(BUILD_DIR)/stitch/pdec.odb $(LIBRARIES) \
   $(KIT_FAST_LIBERTY) $(SDC_FILES)
 GROUTE_INPUTS := flow/groute.tcl flow/lib.tcl $(BUILD_DIR)/cts/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
@@ -90,13 +96,14 @@ FINAL_INPUTS := flow/finish.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/e
   $(KIT_FAST_LIBERTY) $(SDC_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
   $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
-# Detailed routing is the longest step and runs on twelve threads; the other stages run on four. The router's
+# Detailed routing is the longest step and runs on twelve threads; the other stages run on eight. The router's
 # result depends on its thread count, so a rebuild keeps these figures.
 ROUTE_THREADS ?= 12
 
 .PHONY: stitch cts groute route eco final
+# The floorplan check follows, so that a chain or a port buffer that stitching missed stops the flow here.
 stitch: place
-	$(call run_stage,stitch,$(STITCH_INPUTS),$(OPENROAD) flow/stitch.tcl)
+	$(call run_stage,stitch,$(STITCH_INPUTS),$(OPENROAD) flow/stitch.tcl && openroad -python -exit flow/check_floorplan.py $(BUILD_DIR)/stitch/pdec.odb --floorplan $(BUILD_DIR)/floorplan/pdec.odb --tech-lef $(BUILD_DIR)/platform/asap7_tech_1x_201209.lef)
 
 cts: stitch
 	$(call run_stage,cts,$(CTS_INPUTS),$(OPENROAD) flow/cts.tcl)

@@ -47,10 +47,17 @@ proc read_libraries {corner} {
   }
 }
 
+# M6 and M7 take the extraction rules' capacitance for a minimum-width wire with a neighbour at minimum spacing
+# on each side and metal above and below. On a routed test block the kit's value read 23% under the extracted
+# one on M7, and 4 to 27% over it on M2 to M5. Only estimates from global routes read set_layer_rc; placement
+# estimates use set_wire_rc.
 proc set_parasitics {} {
   global local_platform
   source $local_platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  # set_layer_rc clears the resistance that it is not given, so the kit's values are repeated
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.217
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.246
 }
 
 proc load_stage {stage} {
