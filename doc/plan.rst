@@ -523,7 +523,7 @@ power is measured over each. For IR analysis the macros count as 1.5 mW (64x64),
 Coverage holes
 --------------
 
-The bench runs reach every line and branch of the RTL except four points that no legal input can reach. The
+The bench runs reach every line and branch of the RTL except three points that no legal input can reach. The
 table answers each point that the coverage check has left open, by the run that now reaches it or by the reason
 why none can.
 
@@ -532,13 +532,14 @@ why none can.
 
    * - Point
      - Answer
-   * - ``pdec_dispatch``, state RELEASE
+   * - ``pdec_dispatch``, error header held back
      - Run ``malformed``. Blocks of N = 1,024 with start address 200 enter an idle decoder, so the schedule error
-       is found while the block still arrives. One block is then completed, one ends early with ``llr_last`` and
-       one lacks it. The two malformed ones count as dropped blocks and as schedule errors.
+       is found while the block still arrives. One block is then completed and gives its error header, one ends
+       early with ``llr_last`` and one lacks it. The two malformed ones give no output and count as dropped
+       blocks and as schedule errors.
    * - ``pdec_dispatch``, SETTLE waiting for a busy decoder
-     - Unreachable. SETTLE follows the pulse of ``blk_done``, of a schedule error or of the small decoder's
-       ``done``, and each decoder drops ``busy`` in the edge that gives its pulse, so SETTLE lasts one cycle.
+     - Unreachable. SETTLE follows the pulse of ``blk_done`` or of the small decoder's ``done``, and each decoder
+       drops ``busy`` in the edge that gives its pulse, so SETTLE lasts one cycle.
    * - ``pdec_handshake``, request withdrawn in ACTION
      - Run ``reset_ring``. The trace-back of a code with 128 forking nodes holds the schedule port for 72 cycles.
        In three tries a commit reaches the core inside it and a ring reset withdraws the request. The block still
@@ -559,9 +560,9 @@ why none can.
      - Run ``malformed``. The code of 128 forking nodes above decodes, and with its last node changed to a
        128-leaf REP node the next block is a schedule error.
    * - ``pdec_sched_ctrl``, descent ending before the next entry
-     - Unreachable, with no margin. The next entry is checked four cycles after a node is armed, and the armed
-       node's descent takes at least as long: one cycle for the previous node's decision and three for a g step
-       on the flop stages. A faster decision or a slower fetch would reach this branch.
+     - The branch is gone (DR15). A descent's last word now waits on the list port until the next entry has been
+       checked. No run makes it wait, because the entry is checked in time, and an assertion stops the bench if
+       a descent ends with no node armed.
    * - ``pdec_sched_ctrl``, K differs from the code
      - Run ``malformed``. A 32-leaf SPC code carries 31 information bits. It decodes with K = 31, and blocks with
        K = 30 and K = 32 are schedule errors.
