@@ -91,7 +91,7 @@ CTS_INPUTS := flow/cts.tcl flow/clock_report.tcl flow/lib.tcl $(BUILD_DIR)/stitc
   $(KIT_FAST_LIBERTY) $(SDC_FILES)
 GROUTE_INPUTS := flow/groute.tcl flow/lib.tcl $(BUILD_DIR)/cts/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
 ROUTE_INPUTS := flow/route.tcl flow/lib.tcl $(BUILD_DIR)/groute/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/lib.tcl $(BUILD_DIR)/route/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/correlate.tcl flow/lib.tcl $(BUILD_DIR)/route/pdec.odb $(LIBRARIES) $(KIT_FAST_LIBERTY) $(SDC_FILES)
 FINAL_INPUTS := flow/finish.tcl flow/lib.tcl flow/layout_image.py $(BUILD_DIR)/eco/pdec.odb $(LIBRARIES) \
   $(KIT_FAST_LIBERTY) $(SDC_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
   $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
@@ -114,9 +114,11 @@ groute: cts
 route: groute
 	$(call run_stage,route,$(ROUTE_INPUTS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl)
 
-# The last timing misses are repaired on the routed database, from its own extraction.
+# The last timing misses are repaired on the routed database, from its own extraction. The global route
+# estimate is compared with that extraction first (eco/correlation.txt), and the repaired block is extracted
+# again at the end.
 eco: route
-	$(call run_stage,eco,$(ECO_INPUTS),EXTRACT_DB=$(BUILD_DIR)/route/pdec.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/routed.spef $(OPENROAD) flow/extract.tcl && openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl)
+	$(call run_stage,eco,$(ECO_INPUTS),EXTRACT_DB=$(BUILD_DIR)/route/pdec.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/routed.spef $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/correlate.tcl && openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl && EXTRACT_DB=$(BUILD_DIR)/eco/pdec.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/pdec.spef EXTRACT_LABEL="eco extracted" $(OPENROAD) flow/extract.tcl)
 
 final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),$(OPENROAD) flow/finish.tcl)

@@ -87,6 +87,8 @@ read_sdc $func_sdc
 # REPAIR
 # A routed block that meets timing in both modes is passed on untouched, so its wiring stays as routed.
 set repaired_nets 0
+set moved_buffers 0
+set far_cells 0
 if {$func_worst >= 0.0 && $shift_worst >= 0.0} {
   puts "eco: timing met after routing, nothing to repair"
 } else {
@@ -98,14 +100,80 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100
+
+  # SLEW, CAPACITANCE AND FANOUT
+  # Liberty's 320 ps slew limit is met first with 10% to spare, so that setup repair starts from legal nets.
+  repair_design -slew_margin 10 -cap_margin 10
+  timing_figures "eco design repaired"
+  set after_design [dict create]
+  foreach inst [$block getInsts] {
+    dict set after_design [$inst getName] 1
+  }
+
+  # SETUP AND HOLD
+  # Gate cloning is left out. The last round's clone was judged from placement wires and legalized away from
+  # its loads, where its own net took 266 ps. Setup buffering is left out as well, because the router restores
+  # the global route of some nets of a routed database incompletely (GRT-0304) and rebuffering then stops on
+  # them (RSZ-0074). Setup is mended by sizing, pin swaps and buffer removal, hold by buffers.
+  set setup_moves {-skip_gate_cloning -skip_buffering -repair_tns 100 -setup_margin 5}
+  repair_timing -setup {*}$setup_moves
   repair_timing -hold -hold_margin 5
   shift_mode
   repair_timing -hold -hold_margin 5
   read_sdc $func_sdc
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup {*}$setup_moves
+  timing_figures "eco timing repaired"
 
-  # Only new and resized cells move. The others are locked through legalization and released after it.
+  # NEW BUFFERS AT THEIR LOADS
+  # Buffers from timing repair go to the centre of the pins they drive. Buffers from repair_design split long
+  # wires and stay where they were put.
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[dict exists $after_design [$inst getName]] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set output_net ""
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      } elseif {[$iterm isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {$inputs != 1 || $output_net eq "" || $output_net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          incr sum_x $x
+          incr sum_y $y
+          incr loads
+        }
+      }
+    }
+    if {$loads > 0} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] \
+        [expr {$sum_y / $loads - [$master getHeight] / 2}]
+      incr moved_buffers
+    }
+  }
+  puts "eco: $moved_buffers new buffers placed at their loads"
+
+  # LEGALIZATION
+  # Only new and resized cells move. The others are locked through legalization and released after it. New
+  # cells may move 10 um at most, so that none is carried away from its loads; where that fails, they go
+  # wherever there is room and the report names them.
+  set wanted [dict create]
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -113,14 +181,31 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0} {
         && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set wanted $name [$inst getLocation]
     }
   }
-  detailed_placement
+  if {[catch {detailed_placement -max_displacement 10} message]} {
+    puts "eco: legalization within 10 um failed ($message), legalizing without a limit"
+    detailed_placement
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set far [open $output/moved_cells.txt w]
+  dict for {name location} $wanted {
+    lassign $location x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    if {$distance > 5.0} {
+      puts $far [format "%-40s %6.1f um" $name $distance]
+      incr far_cells
+    }
+  }
+  close $far
 
+  # REROUTE
   # The router keeps the wires of untouched nets. Nets whose pins changed or moved lose theirs.
   set nets_after [net_pins]
   dict for {name entry} $nets_after {
@@ -145,14 +230,14 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  estimate_parasitics -global_routing
-  timing_figures "eco func, estimated"
 }
 
 # REPORTS
 report_stage eco
 set summary [open $output/summary.txt a]
 puts $summary [format "nets rerouted       %d" $repaired_nets]
+puts $summary [format "buffers at loads    %d" $moved_buffers]
+puts $summary [format "moved over 5 um     %d" $far_cells]
 puts $summary [exec cat $output/timing.txt]
 puts $summary [format "runtime             %d s" [expr {[clock seconds] - $started}]]
 close $summary

@@ -45,12 +45,14 @@ tee -file $output/global_route.log {
 
 # Repair from the global route's wires. Its estimate of the long nets is worse than placement's (setup -86 ps
 # at SS against +2), so setup and hold are repaired once more and the incremental router takes the changed nets.
+# Repair aims 20 ps past zero for setup and 10 ps for hold at both corners, so that the routed block starts
+# positive. The routed block's extraction has read worse than this estimate before (eco/correlation.txt).
 estimate_parasitics -global_routing
 timing_figures "global route"
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_gate_cloning -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10
 detailed_placement
 tee -append -file $output/global_route.log {
   global_route -end_incremental -congestion_report_file $output/congestion.rpt -verbose
@@ -81,14 +83,16 @@ puts $congestion [join $table \n]
 puts $congestion "\nglobal route overflow  $overflow"
 close $congestion
 
-# Detailed routing starts only from a clean global route with timing nearly met, since it neither removes
-# overflow nor recovers slack.
+# Detailed routing starts only from a clean global route, since neither it nor the ECO round removes overflow.
+# Timing that missed its margin still goes on, down to the floors below, which an ECO round on the routed
+# block can recover. The floors are against zero, not the margin.
 if {$overflow != 0} {
   error "groute: global route left an overflow of $overflow, see $output/congestion.rpt"
 }
 set setup_floor -50.0
-set hold_floor -15.0
-if {[sta::worst_slack -max -corner slow] < $setup_floor || [sta::worst_slack -min -corner fast] < $hold_floor} {
+set hold_floor -30.0
+set worst_hold [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+if {[sta::worst_slack -max -corner slow] < $setup_floor || $worst_hold < $hold_floor} {
   error "groute: timing at global route is beyond setup $setup_floor ps or hold $hold_floor ps, see $output/timing.txt"
 }
 
