@@ -158,5 +158,9 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/full
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
+# The reports read the sign-off run's figures, so they follow it whatever its verdict, and make keeps the verdict.
 signoff: final scan_flush reset idle_power final_check
-	signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	status=0; signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) reports && exit $$status
+
+include flow/handoff.mk
