@@ -22,6 +22,11 @@ PIN_SIDES = [("llr_", "west"), ("dec_", "east"), ("ring_", "north"), ("core_", "
 SLVT_SHARE_PCT = 32.0
 UNCOUNTED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# PORTS
+CLOCK_PORTS = ["core_clk", "ring_clk"]
+UNREAD_INPUTS = ["test_mode"]
+BUFFER_CELLS = re.compile(r"^BUF")
+
 # ROUTING
 TOP_METAL = 7
 ABOVE_TOP = re.compile(r"\b(M([89]|\d{2,})|V([789]|\d{2,})|Pad)\b")
@@ -281,6 +286,37 @@ def check_pins(checks, block):
     checks.result("pins", not wrong, "llr_ west, dec_ east, ring_, core_, scan_ and test_mode north" if not wrong else f"on the wrong side: {listed(wrong)}")
 
 
+# PORT BUFFERS
+def pins_of(iterms):
+    return ", ".join(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in iterms[:3]) or "nothing"
+
+
+def check_port_buffers(checks, block):
+    # Scan ports are tied or open until the chains are stitched.
+    stitched = any(inst.getName().startswith("scan_in_buffer") for inst in block.getInsts()) or any(
+        iterm.getMTerm().getName() == "SI" for bterm in block.getBTerms() if bterm.getName().startswith("scan_in") and bterm.getNet()
+        for iterm in bterm.getNet().getITerms())
+    faults, waiting = [], []
+    for bterm in block.getBTerms():
+        name, net = bterm.getName(), bterm.getNet()
+        if bterm.getSigType() in ("POWER", "GROUND") or name in CLOCK_PORTS:
+            continue
+        iterms = list(net.getITerms()) if net else []
+        buffered = len(iterms) == 1 and bool(BUFFER_CELLS.match(iterms[0].getInst().getMaster().getName()))
+        if bterm.getIoType() == "INPUT":
+            if not iterms and (name in UNREAD_INPUTS or name.startswith("scan_in") and not stitched):
+                waiting.append(name)
+            elif not (buffered and iterms[0].isInputSignal()):
+                faults.append(f"{name} drives {pins_of(iterms)}")
+        elif name.startswith("scan_out") and not stitched:
+            waiting.append(name)
+        elif not (buffered and iterms[0].isOutputSignal()):
+            faults.append(f"{name} is driven by {pins_of(iterms)}")
+    checks.result("ports/buffers", not faults, "each input drives one buffer alone, and each output is driven by one alone" if not faults
+                  else f"{len(faults)} ports without a buffer of their own: {'; '.join(faults[:4])}")
+    checks.note("ports/buffers", f"{listed(CLOCK_PORTS)} are judged with the clock tree" + (f"; not connected yet: {listed(waiting, 4)}" if waiting else ""))
+
+
 # ROUTING LAYERS
 def check_layers(checks, tech, block, tech_lef, settings):
     if not Path(tech_lef).is_file():
@@ -461,6 +497,7 @@ def main():
     check_macros(checks, tech, block)
     check_supply(checks, block)
     check_pins(checks, block)
+    check_port_buffers(checks, block)
     check_layers(checks, tech, block, args.tech_lef, args.settings)
     if not args.no_scan:
         check_scan(checks, block)

@@ -4,9 +4,9 @@
 CI_OUT ?= build/signoff
 CI_JOBS ?= 4
 CI_MUTANTS ?= yes
-CI_PLACE_TARGET ?= place
+CI_PLACE_TARGET ?= global_place
 CI_FLOORPLAN_DB ?= $(BUILD_DIR)/floorplan/pdec.odb
-CI_PLACED_DB ?= $(BUILD_DIR)/place/pdec.odb
+CI_PLACED_DB ?= $(BUILD_DIR)/global_place/pdec.odb
 
 .PHONY: ci ci-files ci-function ci-mutants ci-place ci-early ci-floorplan
 
@@ -31,6 +31,8 @@ else
 endif
 
 # FLOW TO GLOBAL PLACEMENT
+# CI stops after global placement. Repair and detailed placement, which take most of the placement time, run in
+# the full flow only.
 ci-place: ci-function
 	$(MAKE) $(CI_PLACE_TARGET)
 

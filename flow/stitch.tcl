@@ -194,10 +194,23 @@ proc output_net {inst} {
   return $net
 }
 
+# The scan inputs had no loads when the place stage buffered the ports, so each gets its port buffer here, at the
+# core edge below its pin.
+set core [$block getCoreArea]
 set index 0
 foreach chain $chains {
   lassign $chain domain flops
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set pin_box [$port getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  [$buffer findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   foreach inst $flops {
     set iterm [$inst findITerm SI]
     $iterm disconnect
@@ -248,7 +261,11 @@ check_placement -verbose
 set index 0
 foreach chain $chains {
   lassign $chain domain flops
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set loads [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms]
+  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne [$block findInst scan_in_buffer_$index]} {
+    error "stitch: scan_in\[$index\] does not drive its port buffer alone"
+  }
+  set net [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
   set traced 0
   while 1 {
     set next {}
