@@ -67,6 +67,22 @@ foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [ge
     [expr {$macro_latency($pin,fast) - $register_mean(core_clk,fast)}]]
 }
 
+# REGISTER CLOCK SLEW
+# The worst corner here is the slow one. Sign-off holds the typical corner to 60 ps.
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  lappend slews [list [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}] [get_full_name $pin]]
+}
+puts $report ""
+puts $report "register clock pins with the highest slew"
+foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+  puts $report [format "%-56s %8.1f ps" [lindex $item 1] [lindex $item 0]]
+}
+
 puts $report ""
 puts $report [format "hold buffers added  %d" $hold_buffers]
 close $report

@@ -33,8 +33,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SRAM CLOCK GATES
-# Each macro clock pin has a gate of its own, either on the ungated core_clk (channel and schedule RAMs) or on
-# the root gate's output (stage banks, partial sums, decoded bits). Found by what they drive.
+# Each macro clock pin has a gate of its own, found by what it drives. Every gate takes the ungated core_clk and
+# carries the root gate's enable in its own; a gate behind the root gate is still accepted and gets its branch
+# from the root gate's output.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_gates {}
@@ -59,7 +60,18 @@ foreach inst [$block getInsts] {
 if {[llength $sram_gates] != 45 || $root_gate eq ""} {
   error "cts: found [llength $sram_gates] SRAM clock gates and root gate '$root_gate', expected 45 and one"
 }
-puts "cts: root gate [$root_gate getName], [llength $sram_gates] SRAM clock gates"
+set ungated_net [[$block findBTerm core_clk] getNet]
+set root_gated_net [[$root_gate findITerm GCLK] getNet]
+set ungated_gates 0
+foreach gate $sram_gates {
+  set source [lindex $gate 1]
+  if {$source eq [$ungated_net getName]} {
+    incr ungated_gates
+  } elseif {$source ne [$root_gated_net getName]} {
+    error "cts: SRAM clock gate [[lindex $gate 0] getName] is clocked from $source, neither core_clk nor the root gate"
+  }
+}
+puts "cts: root gate [$root_gate getName], [llength $sram_gates] SRAM clock gates, $ungated_gates of them on the ungated clock"
 
 # The SRAM gates leave the clock nets while the tree is built, so that the builder balances registers only,
 # and get branches of their own afterwards. Each gate is an ICGx1 and a macro clock pin is 25 fF, so a BUFx4
@@ -255,6 +267,177 @@ detailed_placement
 estimate_parasitics -placement
 sram_offsets
 
+# REGISTER LEAVES
+# The tree builder leaves a few registers on trunk nets, beside the buffers and clock gates that the net feeds
+# (the reset synchronizers near the root gate, for one). Such a clock pin sees the trunk's slew, 138 ps at TT
+# against 60 on the first pass. Every register clock pin on a net that also feeds a buffer or a gate, or that
+# comes from a port, gets a leaf buffer shared only with its neighbours, and so does any clock pin over 60 ps
+# at the slow corner.
+set leaf_buffer BUFx4_ASAP7_75t_SL
+set leaf_reach 10.0
+set leaf_slew 60.0
+proc is_register {inst} {
+  return [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]
+}
+
+# The tree builder's dummy loads drive nothing, so they do not make a trunk.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+sta::worst_slack_cmd max
+set trunk_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $trunk_pins [$net getName]]} {
+    continue
+  }
+  set registers {}
+  set trunk [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_register $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } elseif {[drives_clock $load]} {
+      set trunk 1
+    }
+  }
+  if {!$trunk} {
+    set registers [lmap iterm $registers {
+      set vertex [lindex [[sta_pin $iterm] vertices] 0]
+      if {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12 <= $leaf_slew} continue
+      set iterm
+    }]
+  }
+  dict set trunk_pins [$net getName] $registers
+}
+
+set leaf_buffers 0
+dict for {net_name pins} $trunk_pins {
+  while {[llength $pins]} {
+    lassign [location [[lindex $pins 0] getInst]] x0 y0
+    set group {}
+    set rest {}
+    foreach iterm $pins {
+      lassign [location [$iterm getInst]] x y
+      if {abs($x - $x0) + abs($y - $y0) <= $leaf_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set xs [lmap iterm $group {lindex [location [$iterm getInst]] 0}]
+    set ys [lmap iterm $group {lindex [location [$iterm getInst]] 1}]
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap iterm $group {sta_pin $iterm}] \
+      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+      -buffer_name clock_leaf
+    incr leaf_buffers
+    puts "cts: leaf buffer on $net_name for [join [lmap iterm $group {[$iterm getInst] getName}] {, }]"
+    set pins $rest
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# Port budgets count from the register mean, so the registers at the ports must be clocked within 5% of the
+# period of it (58.8 ps at 850 MHz), at every corner. Early ones get delay buffers in front of their clock pin.
+# The window here is narrower than the limit, because routing and the typical corner move the arrivals again.
+set port_window 25.0
+proc port_registers {} {
+  set pins [dict create]
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {![$end is_path_delay] && [$end is_check]} {
+      dict set pins [[$end target_clk_path] pin] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+      dict set pins $pin 1
+    }
+  }
+  set registers {}
+  foreach pin [dict keys $pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $times core_clk]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+proc port_offsets {registers} {
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [register_mean core_clk $corner]
+  }
+  set offsets [dict create]
+  foreach pin $registers {
+    foreach corner {slow fast} {
+      dict set offsets $pin $corner [expr {[clock_arrival $pin $corner] - [dict get $means $corner]}]
+    }
+  }
+  return $offsets
+}
+
+proc worst_offset {corners} {
+  set worst 0.0
+  foreach offset [dict values $corners] {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+sta::worst_slack_cmd max
+set port_pins [port_registers]
+set port_delay_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set offsets [port_offsets $port_pins]
+  set changed 0
+  dict for {pin corners} $offsets {
+    set offset [worst_offset $corners]
+    if {abs($offset) <= $port_window} {
+      continue
+    }
+    if {$offset > 0} {
+      puts "cts: [get_full_name $pin] is [format %.0f $offset] ps late, which delay cannot mend"
+      continue
+    }
+    lassign [location [[sta::sta_to_db_pin $pin] getInst]] x y
+    for {set index 0} {$index < max(1, round(-$offset / $step))} {incr index} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] -location [list $x $y] -buffer_name port_clock_delay
+      incr port_delay_buffers
+    }
+    incr changed
+  }
+  puts "cts: port register round $round, $changed of [llength $port_pins] registers delayed"
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set port_report [open $output/port_registers.txt w]
+puts $port_report [format "%-56s %8s %8s" "port register clock pin" slow fast]
+dict for {pin corners} [port_offsets $port_pins] {
+  puts $port_report [format "%-56s %8.1f %8.1f" [get_full_name $pin] [dict get $corners slow] [dict get $corners fast]]
+}
+close $port_report
+sram_offsets
+
 # TIMING REPAIR
 # Budgets now count from the built tree, so the SDC is read again with the tree flagged.
 proc timing_figures {label} {
@@ -298,6 +481,32 @@ repair_timing -hold -hold_margin 10
 timing_figures "shift repaired"
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
+# SCAN ENABLE TREE
+# Only here is scan_en free, so only here does the timer give its tree a slew. Hold repair may have added to the
+# tree, so it is measured again and repaired if over the limit.
+proc enable_slew {} {
+  set worst 0.0
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      foreach vertex [[sta_pin $iterm] vertices] {
+        set worst [expr {max($worst, [$vertex slew rise max], [$vertex slew fall max])}]
+      }
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [expr {$worst * 1e12}]
+}
+set enable_slew_tree [enable_slew]
+if {$enable_slew_tree > 320.0} {
+  repair_design
+  estimate_parasitics -placement
+}
+
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
@@ -314,12 +523,20 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $output/hold.paths.txt
 
 # REPORTS
+# Slew limits are checked with scan_en free, so that its tree counts.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/electrical.txt
+set enable_slew_placed [enable_slew]
+set_case_analysis 0 [get_ports scan_en]
 set clock_report_file $output/clock_report.txt
 source [file dirname [info script]]/clock_report.tcl
 report_stage cts
 set summary [open $output/summary.txt a]
 puts $summary [format "hold buffers        %d" $hold_buffers]
 puts $summary [format "SRAM delay buffers  %d" [expr {$delay_buffers + $trim_buffers}]]
+puts $summary [format "clock leaf buffers  %d" $leaf_buffers]
+puts $summary [format "port delay buffers  %d" $port_delay_buffers]
+puts $summary [format "scan_en max slew    %.1f ps after hold repair, %.1f ps at the end of the stage" $enable_slew_tree $enable_slew_placed]
 puts $summary [exec cat $output/timing.txt]
 puts $summary [format "runtime             %d s" [expr {[clock seconds] - $started}]]
 close $summary
