@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=small",
-      "+test=pc",
+      "+test=pc +then=multipass",
       "+test=saturated",
       "+test=crcfail",
       "+test=malformed +then=randsched",

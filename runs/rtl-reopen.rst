@@ -50,6 +50,24 @@ Coverage reached 99.95% of lines and 99.66% of branches; the three points left a
 plan's coverage table. The mutants caught 28 of 30 (one proved equivalent) and 19 of 20 in control. Survivor 16
 is the extra stage-bank read of the first full pass, and survivors 6 and 109 are new.
 
+Each survivor was then given a test, and none could be killed from the ports. The mutated netlists of all three
+were run through the 12 runs under two random-start seeds with a hash of every output port in every cycle, and
+every hash and cycle count equalled the unmutated run's (a run with one percent output stalls, as a control,
+changed the hash). The reasons, read from the pipeline:
+
+- Survivor 6 lands on the high half of one lane's output register, which loads only behind a valid high-half
+  token, and no such token is ever in the PE stage while ``hold`` is high. The same mutation on the low half is
+  seen: runs crcfail and noisy fail on it, and so does the new multipass case at its first block.
+- Survivor 16 adds a read of path 7's banks in a cycle that already reads banks. Only an invalid lane can take the
+  other word, and its write-back is masked. It costs SRAM read power, which no port shows.
+- Survivor 109 holds one lane's low-half load enable of the PE stage high after reset. It adds loads only behind
+  bubbles, and the output word is read only after both of its halves have been loaded on the edges just before.
+
+The new case ``multipass`` (model/gen_multipass.py, 18 blocks, played by the pc run) holds rate-0 and REP nodes
+of two or more words after the list has filled, so every word is taken in several list passes while the pipeline
+waits. With it the bench passed 16 of 16 and the mutants 28 of 30 and 19 of 20 again, with the same survivors.
+These arguments rest on reading and simulation, not on a proof; the tool's own proof ran out of time on all three.
+
 ``make bench-p8`` runs the same bench with the package's PE count set to 8. Run once on commit 3f1cc66::
 
     PASS  design       14 of 14 items passed, 9 s
