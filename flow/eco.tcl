@@ -84,13 +84,21 @@ timing_figures "routed shift"
 set shift_worst [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 read_sdc $func_sdc
 
+# Slew and capacitance are judged with scan_en free, so that its tree counts. Every other stage reads scan_en
+# as a constant, and repair skips constant nets.
+unset_case_analysis [get_ports scan_en]
+set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $electrical_violations slew and capacitance violations after routing"
+
 # REPAIR
-# A routed block that meets timing in both modes is passed on untouched, so its wiring stays as routed.
+# A routed block that meets timing in both modes and has no electrical violation is passed on untouched, so its
+# wiring stays as routed.
 set repaired_nets 0
 set moved_buffers 0
 set far_cells 0
-if {$func_worst >= 0.0 && $shift_worst >= 0.0} {
-  puts "eco: timing met after routing, nothing to repair"
+if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
+  puts "eco: timing and electrical limits met after routing, nothing to repair"
 } else {
   set nets_before [net_pins]
   set masters_before [dict create]
@@ -103,7 +111,9 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0} {
 
   # SLEW, CAPACITANCE AND FANOUT
   # Liberty's 320 ps slew limit is met first with 10% to spare, so that setup repair starts from legal nets.
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   timing_figures "eco design repaired"
   set after_design [dict create]
   foreach inst [$block getInsts] {
