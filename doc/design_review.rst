@@ -94,7 +94,10 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
      - The core gets the ungated clock for its SRAM gates, and the root gate's enable becomes a term of each
        gate's enable, so the macros see the same edges as before and their branches start at core_clk. The
        earlier trees met hold with 788 to 795 hold buffers.
-     - Bench runs, unchanged in data and cycles; the next clock tree run and sign-off hold at FF.
+     - Bench runs, unchanged in data and cycles. Clock tree of run second-full-pass: the macros are clocked 63.4
+       ps ahead of the register mean on average at SS (43.1 to 80.9 ps), against 36.0 ps (-5.2 to 66.4) before,
+       with 855 hold buffers against 795. Most hold buffers go on scan paths (the worst endpoints before repair
+       are SI pins), so the hold count did not follow the SRAM offset.
    * - DR11
      - Implementation. The plan's 23,000 cells for the node unit, fork search and path manager became 62,752,
        because every slot selects its metric, codeword, registers and node-entry path from 16 candidates and each

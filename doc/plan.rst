@@ -435,8 +435,8 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, wider east to west, sized for 47% utilization of the core by the synthesized
-cells and the macros. With 15,623 um2 of cells and 5,946 um2 of macros after the first synthesis, the core is
-262.44 by 174.96 um and the die 268.92 by 179.28 um. Data flows from west to east.
+cells and the macros. With 15,096 um2 of cells and 5,946 um2 of macros from the synthesis at P = 4, the core is
+259.20 by 172.80 um and the die 265.68 by 177.12 um (47,058 um2). Data flows from west to east.
 
 ::
 
