@@ -96,8 +96,7 @@ Rows marked "implementation" were found while the plan was turned into RTL and g
        earlier trees met hold with 788 to 795 hold buffers.
      - Bench runs, unchanged in data and cycles. Clock tree of run second-full-pass: the macros are clocked 63.4
        ps ahead of the register mean on average at SS (43.1 to 80.9 ps), against 36.0 ps before (from 5.2 ps late
-       to 66.4 ps ahead),
-       with 855 hold buffers against 795. Most hold buffers go on scan paths (the worst endpoints before repair
+       to 66.4 ps ahead), with 855 hold buffers against 795. Most hold buffers go on scan paths (the worst endpoints before repair
        are SI pins), so the hold count did not follow the SRAM offset.
    * - DR11
      - Implementation. The plan's 23,000 cells for the node unit, fork search and path manager became 62,752,
