@@ -158,9 +158,15 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/full
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
-# The reports read the sign-off run's figures, so they follow it whatever its verdict, and make keeps the verdict.
-signoff: final scan_flush reset idle_power final_check
+# The sign-off run and our own checks need only the final database, so make -j runs them side by side. The
+# reports read the sign-off run's figures, so they follow it whatever its verdict, and make keeps the verdict.
+.PHONY: signoff_run
+signoff_run: final
 	status=0; signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
-	$(MAKE) reports && exit $$status
+	echo $$status > $(SIGNOFF_OUT).status
+
+signoff: signoff_run scan_flush reset idle_power final_check
+	$(MAKE) reports
+	exit $$(cat $(SIGNOFF_OUT).status)
 
 include flow/handoff.mk
