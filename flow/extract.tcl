@@ -25,8 +25,9 @@ if {![file exists $::env(EXTRACT_SPEF)]} {
 # TIMING
 # With EXTRACT_LABEL set, the functional timing from this extraction is added to timing.txt and summary.txt
 # beside the SPEF. One rule set serves both corners.
+# The script runs at top level, where return is not allowed, so it ends with exit.
 if {![info exists ::env(EXTRACT_LABEL)]} {
-  return
+  exit
 }
 set output [file dirname $::env(EXTRACT_SPEF)]
 read_spef -corner slow $::env(EXTRACT_SPEF)
