@@ -230,7 +230,32 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
   puts "eco: $repaired_nets nets rerouted"
   global_route -end_incremental -congestion_report_file $output/congestion.rpt
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $output/drc.rpt -verbose 1
+
+  # The router can stop on a pin that has no access point left (DRT-1231), often on a net that the round did not
+  # touch. Every net of that pin's cell loses its wires, and the route is run again, up to five times.
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $output/detailed_route_$attempt.log
+    if {![catch {tee -file $route_log {detailed_route -output_drc $output/drc.rpt -verbose 1}} message]} {
+      break
+    }
+    set channel [open $route_log r]
+    set text [read $channel]
+    close $channel
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route stopped on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: detailed route stopped on $pin, wires of its cell's nets destroyed, attempt [expr {$attempt + 1}]"
+  }
   set fill_cells {}
   foreach flavour $flavours {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
