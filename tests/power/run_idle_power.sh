@@ -72,10 +72,8 @@ bench_files=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1] 
   print(" ".join(sys.argv[1] + "/" + name for name in design["files"][:1] + design["bench"]["files"]))' "$repository")
 bench_includes=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1] + "/design.json")); \
   print(" ".join("-I" + sys.argv[1] + "/" + name for name in design["bench"]["inc"]))' "$repository")
-# Verilator 5.046 stops with an internal error in its localize pass (V3Localize.cpp:210) on the bench's clock
-# fork when SAIF tracing is on, so that pass is turned off.
 verilator --cc --exe --build -j 4 --timing --timescale 1ns/1ps --top-module pdec_tb -Mdir obj -o bench \
-  --trace-saif --trace-underscore --x-assign unique --x-initial unique -fno-localize \
+  --trace-saif --trace-underscore --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $bench_includes \
   "$source_dir/power_trace.vlt" $bench_files "$work/pdec.v" "$work/cells.v" "$work/clock_gates.v" \
