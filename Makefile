@@ -163,13 +163,15 @@ final_check: final
 # The whole sign-off run and our own checks, each from its own stage, so that make rebuilds every result.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/full
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check compares later runs with.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 # The sign-off run and our own checks need only the final database, so make -j runs them side by side. The
 # reports read the sign-off run's figures, so they follow it whatever its verdict, and make keeps the verdict.
 .PHONY: signoff_run
 signoff_run: final
-	status=0; signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=$$?; \
+	status=0; signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	echo $$status > $(SIGNOFF_OUT).status
 
 signoff: signoff_run scan_flush reset idle_power final_check
