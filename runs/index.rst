@@ -48,3 +48,23 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - 0 (router)
      - 16,804
      - 130,251
+   * - `rtl-reopen <rtl-reopen.rst>`_
+     - 3f1cc66
+     - bench, coverage and mutants at P = 4; bench at P = 8; synthesis of both P
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 123,968 (P = 4), 133,803 (P = 8) synthesized
+   * - `second-full-pass <second-full-pass.rst>`_
+     - 3f1cc66 (RTL), 0fe4e50 to 647337e (flow)
+     - final: routed, filled, GDS (ECO round stopped on DRT-1231), full sign-off run, hand-off views
+     - +0.68 (sign-off), -17.2 (own extraction)
+     - 0 (sign-off), -35 (own extraction)
+     - +26.2 at SS, +3.6 at FF
+     - 0
+     - 0 (router), 0 (sampled deck)
+     - 16,229
+     - 126,397
