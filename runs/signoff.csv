@@ -1,21 +1,21 @@
 name,figure,value
-pdec,bench_block_cycles,2301
-pdec,bench_busy_end_ns,39982.8
+pdec,bench_block_cycles,2997
+pdec,bench_busy_end_ns,46530.8
 pdec,bench_busy_start_ns,18820.1
-pdec,bench_idle_end_ns,49626.6
-pdec,bench_idle_start_ns,40218.6
-pdec,bench_pe_count,8
-pdec,block_cycles_at_pe_count,3901
-pdec,cell_area_um2,16872.5
-pdec,core_area_um2,45916.5
-pdec,die_area_um2,48212
-pdec,excepted_endpoints,1256
+pdec,bench_idle_end_ns,56174.6
+pdec,bench_idle_start_ns,46766.6
+pdec,bench_pe_count,4
+pdec,block_cycles_at_pe_count,3797
+pdec,cell_area_um2,16297
+pdec,core_area_um2,44789.8
+pdec,die_area_um2,47057.2
+pdec,excepted_endpoints,1260
 pdec,exceptions,10
-pdec,hold_slack_ns,0.005613
+pdec,hold_slack_ns,0.003563
 pdec,max_delays_ns,11.176
 pdec,period_ns,1.176
-pdec,power_mw,85.4154
-pdec,setup_slack_ns,-0.00365
-pdec,synth_cells,130011
-pdec,timed_endpoints,49806
-pdec,wire_length_um,1.22853e+06
+pdec,power_mw,87.088
+pdec,setup_slack_ns,0.000682
+pdec,synth_cells,126393
+pdec,timed_endpoints,49664
+pdec,wire_length_um,1.11778e+06

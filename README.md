@@ -11,10 +11,12 @@ The picture is the routed block of the second-full-pass run: stage banks in a no
 on the west edge, partial-sum and decoded-bit memories on the east edge, the schedule RAM at the north centre, and
 the bank buses crossing the centre band on M5 and M6 between the cell rows.
 
-The block is **not signed off**. Release 1.0 is commit @RELEASE_COMMIT@. The second full pass reached a routed,
-filled GDS with no router violations, and the whole sign-off run on it ends @VERDICT@: every check passes except
-the slew limit on 24 pins at SS and 49 at FF (up to 0.358 ns against 0.32), which stands in signoff/pending with
-the planned size and one of our own checks. Setup, hold, clocks, the rtl check, DRC, LVS, IR drop and power pass.
+The block is **not signed off**. Release 1.0 is the commit that carries this README, tagged v1.0; its RTL and flow
+are those of commit 647337e, at which the release sign-off run was made, and the commits after it change only
+documents, run records, the pending list and the idle power trace setting. The second full pass reached a
+routed, filled GDS with no router violations, and the whole sign-off run on it ends SIGNOFF OPEN: every check
+passes except the slew limit on 24 pins at SS and 49 at FF (up to 0.358 ns against 0.32), which stands in
+signoff/pending with the planned size and three of our own checks. Setup, hold, clocks, the rtl check, DRC, LVS, IR drop and power pass.
 RTL freeze is declared at commit 3f1cc66, with P = 4; later commits change the flow, the checks and the documents.
 
 What is closed: the P choice (P = 4, 2,997 cycles for the (1,024, 512) block, 123,968 synthesized cells against
@@ -23,8 +25,9 @@ errors and the stalling schedule (DR16), the rtl check, setup and hold, the cloc
 buffers, the scan enable tree, and the hand-off views, whose abstract, GDS and SDC files read back clean. What is open: the slew limit
 on a few dozen routed nets, because the ECO round that repairs them stopped on DRT-1231 and is off for the
 release; the planned size, which P does not bring near 50,000 cells (DR11); our own port check, which fails on a
-hold delay cell in front of one port buffer; the Liberty models' clock-to-output, up to 11.0 ps off the flat block,
-on which `make handoff` fails; and CI's run time of about 40 minutes against the 20-minute aim.
+hold delay cell in front of one port buffer; our own idle power check, whose gate-level bench does not build with
+SAIF tracing on this release; the Liberty models' clock-to-output, up to 11.0 ps off the flat block, on which
+`make handoff` fails; and CI's run time of about 40 minutes against the 20-minute aim.
 
 ## Targets
 
@@ -48,7 +51,7 @@ at commit 647337e) unless the row says otherwise. The run record says which comm
 | Port buffers (own check) | one buffer on every port | fails on llr_data[46], behind a hold delay cell (open); sign-off's port buffer check passes | make final_check, second-full-pass |
 | Layers | M1 to M7 | seven-layer kit copy; no GDS shape above M7 | second-full-pass, make handoff |
 | Router violations and DRC | none | 0 after detailed route; 0 DRC violations in the sampled windows | second-full-pass |
-| Idle power (own check) | 15% of full load | @IDLE@ | make idle_power, second-full-pass |
+| Idle power (own check) | 15% of full load | not measured: the gate-level bench does not build with SAIF tracing (Verilator 5.046 internal error on the testbench's clock fork); 5.6% in the first full pass (open) | make idle_power, second-full-pass |
 | Busy power | estimate | 87.1 mW, of which 53.4 mW are the SRAM estimates and 14.0 mW the clock | second-full-pass |
 | Static IR drop | 2.5% per rail | 1.62% on VDD (11.3 mV at 0.7 V), 1.53% on VSS, fed over the M7 pins | second-full-pass |
 | Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent), 19 of 20; survivors 6, 16 and 109 argued equivalent in runs/rtl-reopen.rst | second-full-pass |
