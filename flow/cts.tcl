@@ -438,6 +438,19 @@ dict for {pin corners} [port_offsets $port_pins] {
 close $port_report
 sram_offsets
 
+# PORT NETS
+# The net between a port and its buffer is kept out of repair, so that hold is mended behind the buffer and the
+# buffer stays the only cell on the port. The flag is saved with the database and holds in the later stages.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni {core_clk ring_clk}} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "cts: $port_nets port nets kept out of repair"
+
 # TIMING REPAIR
 # Budgets now count from the built tree, so the SDC is read again with the tree flagged.
 proc timing_figures {label} {
