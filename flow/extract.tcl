@@ -15,8 +15,7 @@ foreach corner {slow fast} view {SS FF} {
   }
 }
 read_db $::env(EXTRACT_DB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $local_platform/rcx_patterns.rules
+extract_with_rules $local_platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
 if {![file exists $::env(EXTRACT_SPEF)]} {
   error "extract: no parasitics written to $::env(EXTRACT_SPEF)"

@@ -51,8 +51,7 @@ write_def $output/pdec.def
 # PARASITICS
 # One rule set serves both corners. The SPEF is read into each corner, since a single read leaves the fast
 # corner on the slow corner's values.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $local_platform/rcx_patterns.rules
+extract_with_rules $local_platform/rcx_patterns.rules
 write_spef $output/pdec.spef
 read_spef -corner slow $output/pdec.spef
 read_spef -corner fast $output/pdec.spef

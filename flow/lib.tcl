@@ -60,6 +60,36 @@ proc set_parasitics {} {
   set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.246
 }
 
+# EXTRACTION
+# OpenRCX files the over and under tables by the rule file's layer count, but looks them up by the smaller of
+# that count and the database's. A rule file for more layers than the database therefore gives a wire with
+# metal above and below the table of another layer pair. The kit's ten-layer file on this seven-layer stack
+# reads the ground capacitance of M3 to M5 wires 10 to 27% low, so extraction stops when the counts differ.
+proc extract_with_rules {rules} {
+  set routing_layers 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      incr routing_layers
+    }
+  }
+  set rule_layers ""
+  set channel [open $rules r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^LayerCount\s+(\d+)} $line -> rule_layers]} {
+      break
+    }
+  }
+  close $channel
+  if {$rule_layers eq ""} {
+    error "extract: $rules has no LayerCount line"
+  }
+  if {$rule_layers != $routing_layers} {
+    error "extract: $rules holds $rule_layers layers and the database $routing_layers routing layers"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+}
+
 proc load_stage {stage} {
   read_libraries SS
   read_db $::env(BUILD_DIR)/$stage/pdec.odb

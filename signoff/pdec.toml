@@ -37,6 +37,25 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [platform]
 lef = ["build/platform/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
+# CORNERS
+# Extraction reads the setup stage's rules for the seven-layer stack. With the kit's ten-layer rules on this
+# stack, OpenRCX looks up the wrong layer pair's tables and reads the ground capacitance of M3 to M5 10 to 20%
+# low, which made setup at SS look 18 ps better than it is on the worst path.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/rcx_patterns.rules"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
