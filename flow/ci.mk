@@ -32,8 +32,9 @@ endif
 
 # FLOW TO GLOBAL PLACEMENT
 # CI stops after global placement. Repair and detailed placement, which take most of the placement time, run in
-# the full flow only.
-ci-place: ci-function
+# the full flow only. The flow does not wait for the bench, coverage and mutant runs, so "make -j 3 ci" runs them
+# beside it.
+ci-place: ci-files
 	$(MAKE) $(CI_PLACE_TARGET)
 
 # The early run fails on an unconstrained endpoint or a constraint that matches nothing, and the floorplan check
