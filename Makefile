@@ -80,6 +80,12 @@ global_place: pdn
 place: global_place
 	$(call run_stage,place,$(PLACE_INPUTS),$(OPENROAD) flow/place.tcl)
 
+# PLACED FLOORPLAN PICTURE
+# Macros and the placed cells coloured by unit, for the README.
+.PHONY: placed_image
+placed_image: place
+	$(call run_stage,placed_image,flow/unit_image.py $(BUILD_DIR)/place/pdec.odb,openroad -python -exit flow/unit_image.py $(BUILD_DIR)/place/pdec.odb $(BUILD_DIR)/placed_image/pdec_units.png)
+
 include flow/ci.mk
 include flow/bench.mk
 
@@ -174,7 +180,7 @@ signoff_run: final
 	status=0; signoff run signoff/pdec.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	echo $$status > $(SIGNOFF_OUT).status
 
-signoff: signoff_run scan_flush reset idle_power final_check
+signoff: signoff_run scan_flush reset idle_power final_check placed_image
 	$(MAKE) reports
 	exit $$(cat $(SIGNOFF_OUT).status)
 
