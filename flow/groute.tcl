@@ -50,7 +50,11 @@ tee -file $output/global_route.log {
 estimate_parasitics -global_routing
 timing_figures "global route"
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+
+# Slew and capacitance are repaired to three quarters of their limits. Long nets read about a quarter more
+# capacitance once routed, and the worst slews of the second full pass rose from 291 to 341 ps at SS and from
+# 296 to 358 ps at FF between this estimate and the routed extraction, on a net of 86 loads in M2 and M3.
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -skip_gate_cloning -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
