@@ -5,10 +5,11 @@ set output $::env(HANDOFF_OUT)
 load_corner $corner
 
 # The timing model folds an input's driving cell into every arc from that input, so the view reads the
-# integration SDC without set_driving_cell.
+# integration SDC without set_driving_cell. The derates go too, since the model carries none and its output
+# tables are measured with this SDC (flow/handoff_outputs.tcl).
 set constraints {}
 foreach line [split [read_text $::env(HANDOFF_SDC)] "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![regexp {^(set_driving_cell|set_timing_derate) } $line]} {
     lappend constraints $line
   }
 }
