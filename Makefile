@@ -120,12 +120,10 @@ groute: cts
 route: groute
 	$(call run_stage,route,$(ROUTE_INPUTS),openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl)
 
-# The last timing misses are repaired on the routed database, from its own extraction. The global route
-# estimate is compared with that extraction first (eco/correlation.txt), and the repaired block is extracted
-# again at the end. The round is off by default: in the second full pass its detailed route stopped on a pin
-# without an access point (DRT-1231), and the retry written for that has not run on the block yet. With
-# ECO_ROUND=no the routed database goes on to the final stage as it is.
-ECO_ROUND ?= no
+# The last timing and slew misses are repaired on the routed database, from its own extraction. The global
+# route estimate is compared with that extraction first (eco/correlation.txt), and the repaired block is extracted
+# again at the end. ECO_ROUND=no passes the routed database on unchanged.
+ECO_ROUND ?= yes
 eco: route
 ifeq ($(ECO_ROUND),yes)
 	$(call run_stage,eco,$(ECO_INPUTS),EXTRACT_DB=$(BUILD_DIR)/route/pdec.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/routed.spef $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/correlate.tcl && openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl && EXTRACT_DB=$(BUILD_DIR)/eco/pdec.odb EXTRACT_SPEF=$(BUILD_DIR)/eco/pdec.spef EXTRACT_LABEL="eco extracted" $(OPENROAD) flow/extract.tcl)

@@ -76,6 +76,97 @@ proc net_pins {} {
   return $pins
 }
 
+# Nets whose stored wire ends on a worker edge of the router's first pass, where the cut end lies on one of
+# the net's own pins that crosses that edge. Only cells and macros that cross an edge are looked at.
+proc worker_edge_nets {} {
+  global block
+  set grid [$block getGCellGrid]
+  foreach axis {x y} command {getGridX getGridY} {
+    set lines [$grid $command]
+    set origin($axis) [lindex $lines 0]
+    set step($axis) [expr {7 * ([lindex $lines 1] - [lindex $lines 0])}]
+  }
+  set pin_boxes [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set edge_x [expr {$origin(x) + (($x0 - $origin(x)) / $step(x) + 1) * $step(x)}]
+    set edge_y [expr {$origin(y) + (($y0 - $origin(y)) / $step(y) + 1) * $step(y)}]
+    if {$edge_x >= [$box xMax] && $edge_y >= [$box yMax]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL"} {
+            continue
+          }
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] left bottom right top
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+          } elseif {$orient ni {R0 MX}} {
+            continue
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+          }
+          set pin_box [list [$layer getName] [expr {$x0 + $left}] [expr {$y0 + $bottom}] [expr {$x0 + $right}] \
+            [expr {$y0 + $top}] [$inst getName]/[[$iterm getMTerm] getName]]
+          lassign $pin_box - left bottom right top
+          set edge_x [expr {$origin(x) + (($left - $origin(x)) / $step(x) + 1) * $step(x)}]
+          set edge_y [expr {$origin(y) + (($bottom - $origin(y)) / $step(y) + 1) * $step(y)}]
+          if {$edge_x < $right || $edge_y < $top} {
+            dict lappend pin_boxes [$net getName] $pin_box
+          }
+        }
+      }
+    }
+  }
+
+  # Path points with no extension are the cut ends. Opcodes are those of odb's wire codec.
+  set found [dict create]
+  set decoder [odb::dbWireDecoder]
+  dict for {name boxes} $pin_boxes {
+    $decoder begin [[$block findNet $name] getWire]
+    set layer ""
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode in {0 1 2 3}} {
+        set layer [[$decoder getLayer] getName]
+      } elseif {$opcode in {6 7}} {
+        set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom_layer [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom_layer ? [[$via getTopLayer] getName] : $bottom_layer}]
+      } elseif {$opcode == 5} {
+        lassign [$decoder getPoint_ext] x y extension
+        set on_x [expr {($x - $origin(x)) % $step(x) == 0}]
+        set on_y [expr {($y - $origin(y)) % $step(y) == 0}]
+        if {$extension != 0 || (!$on_x && !$on_y)} {
+          continue
+        }
+        foreach pin_box $boxes {
+          lassign $pin_box pin_layer left bottom right top pin
+          if {$pin_layer eq $layer && $y >= $bottom && $y <= $top && $x >= $left && $x <= $right
+              && (($on_x && $left < $x && $x < $right) || ($on_y && $bottom < $y && $y < $top))} {
+            dict lappend found $name [format "%s (%.3f, %.3f um, %s)" $pin \
+              [expr {$x / double([$block getDbUnitsPerMicron])}] \
+              [expr {$y / double([$block getDbUnitsPerMicron])}] $layer]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 file delete $output/timing.txt
 timing_figures "routed func"
 set func_worst [worst]
@@ -85,7 +176,41 @@ set shift_worst [expr {min([sta::worst_slack -min -corner slow], [sta::worst_sla
 read_sdc $func_sdc
 
 # Slew and capacitance are judged with scan_en free, so that its tree counts. Every other stage reads scan_en
-# as a constant, and repair skips constant nets.
+# as a constant, and repair skips constant nets. Each corner gives the pins over their limit and the nets that
+# drive them.
+proc electrical_figures {label} {
+  global output
+  unset_case_analysis [get_ports scan_en]
+  set line [format "%-22s" $label]
+  foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance} name {slew capacitance} {
+      set file $output/$check.$corner.rpt
+      report_check_types -$check -corner $corner -violators > $file
+      set pins 0
+      set nets {}
+      set worst 0.0
+      set channel [open $file r]
+      while {[gets $channel text] >= 0} {
+        if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $text -> pin value]} {
+          incr pins
+          set worst [expr {max($worst, $value)}]
+          lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+      }
+      close $channel
+      append line [format "  %s %-12s pins %3d nets %2d worst %7.2f" $corner $name $pins \
+        [llength [lsort -unique $nets]] $worst]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set report [open $output/electrical.txt a]
+  puts $report $line
+  close $report
+  puts $line
+}
+
+file delete $output/electrical.txt
+electrical_figures "routed"
 unset_case_analysis [get_ports scan_en]
 set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set_case_analysis 0 [get_ports scan_en]
@@ -97,6 +222,9 @@ puts "eco: $electrical_violations slew and capacitance violations after routing"
 set repaired_nets 0
 set moved_buffers 0
 set far_cells 0
+set edge_count 0
+set route_seconds 0
+set route_violations 0
 if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
   puts "eco: timing and electrical limits met after routing, nothing to repair"
 } else {
@@ -109,12 +237,18 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
   remove_fillers
   global_route -start_incremental
 
+  # The routed nets keep their extracted parasitics through repair. The nets that repair makes or changes are
+  # estimated from their Steiner trees, because read_spef leaves the estimator without a source (EST-0027) and
+  # this session's global router holds no routes to estimate from.
+  est::set_parasitics_src placement
+
   # SLEW, CAPACITANCE AND FANOUT
   # Liberty's 320 ps slew limit is met first with 10% to spare, so that setup repair starts from legal nets.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   timing_figures "eco design repaired"
+  electrical_figures "eco design repaired"
   set after_design [dict create]
   foreach inst [$block getInsts] {
     dict set after_design [$inst getName] 1
@@ -133,6 +267,7 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
   read_sdc $func_sdc
   repair_timing -setup {*}$setup_moves
   timing_figures "eco timing repaired"
+  electrical_figures "eco timing repaired"
 
   # NEW BUFFERS AT THEIR LOADS
   # Buffers from timing repair go to the centre of the pins they drive. Buffers from repair_design split long
@@ -231,31 +366,28 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
   global_route -end_incremental -congestion_report_file $output/congestion.rpt
   set_routing_layers -signal M2-M7 -clock M4-M7
 
-  # The router can stop on a pin that has no access point left (DRT-1231), often on a net that the round did not
-  # touch. Every net of that pin's cell loses its wires, and the route is run again, up to five times.
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $output/detailed_route_$attempt.log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $output/drc.rpt -verbose 1}} message]} {
-      break
-    }
-    set channel [open $route_log r]
-    set text [read $channel]
-    close $channel
-    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-      error "eco: detailed route failed: $message"
-    }
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    if {$inst eq "NULL"} {
-      error "eco: detailed route stopped on $pin, whose cell is not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: detailed route stopped on $pin, wires of its cell's nets destroyed, attempt [expr {$attempt + 1}]"
+  # WIRES CUT ON WORKER EDGES
+  # The router's first pass works in squares of seven global route cells, and the routed wires were cut where
+  # they crossed the edges of those squares. When such a cut end lies on a pin of its own net, the incremental
+  # route adds the pin to the square on that side. If every access point of the pin lies in the next square, it
+  # stops with DRT-1231 (core.list.u_paths.metric[10]/SE in the second full pass, whose M2 pin starts 11 nm
+  # before the edge at x = 175.56 um). Those nets lose their wires before the route and are routed again along
+  # their own guides.
+  set edge_nets [worker_edge_nets]
+  dict for {name pins} $edge_nets {
+    puts "eco: wire of $name cut on a worker edge at [join $pins {, }]"
+    odb::dbWire_destroy [[$block findNet $name] getWire]
   }
+  set edge_count [dict size $edge_nets]
+
+  set route_started [clock seconds]
+  if {[catch {detailed_route -output_drc $output/drc.rpt -verbose 1} message]} {
+    error "eco: detailed route failed: $message"
+  }
+  set route_seconds [expr {[clock seconds] - $route_started}]
+  set route_violations [drt::detailed_route_num_drvs]
+
+  # FILL
   set fill_cells {}
   foreach flavour $flavours {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -273,6 +405,10 @@ set summary [open $output/summary.txt a]
 puts $summary [format "nets rerouted       %d" $repaired_nets]
 puts $summary [format "buffers at loads    %d" $moved_buffers]
 puts $summary [format "moved over 5 um     %d" $far_cells]
+puts $summary [format "cut on worker edges %d" $edge_count]
+puts $summary [format "route time          %d s" $route_seconds]
+puts $summary [format "drc violations      %d" $route_violations]
+puts $summary [exec cat $output/electrical.txt]
 puts $summary [exec cat $output/timing.txt]
 puts $summary [format "runtime             %d s" [expr {[clock seconds] - $started}]]
 close $summary
