@@ -1,0 +1,73 @@
+CI run time
+===========
+
+CI runs ``make -j 3 ci`` since commit b169b1c. The lock, design, bench and coverage checks, and the mutants after
+them, no longer wait for the flow, which runs beside them to global placement and then feeds the early sign-off run
+and the floorplan check.
+
+Clean checkout
+--------------
+
+``bash .ci/run`` in a fresh ``git clone`` of commit 77f749f, with an empty HOME, ``env -i`` and no build folder,
+ended with exit 0 after 2,015 s (33.6 min). The machine was not idle: a detailed ECO route on four threads and
+the first stages of the release run on eight ran beside it, so the figure is high by an unknown amount.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (s)
+   * - Lock, design, bench and coverage (signoff -j 4)
+     - 153
+   * - Mutants, after them
+     - 598
+   * - Synthesis
+     - 407
+   * - Floorplan, scan replacement, power grid
+     - 251
+   * - Global placement
+     - 1,101
+   * - Early sign-off run and floorplan check, after global placement
+     - 255
+
+The flow side is the long one, 1,759 s to the end of global placement against 751 s for the function side.
+Running them side by side took the function side's 12.5 minutes off the total, and CI still misses its aim of
+20 minutes.
+
+Global placement
+----------------
+
+The placement log has no times of its own, so global placement was run once more from the CI power grid
+database with its line count sampled every 4 s. It took 1,281 s on the loaded machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - Initial placement and Nesterov iterations to 63% overflow
+     - 76
+   * - Timing-driven pass 1 (1,947 slew violations, 6,942 buffers, then removed)
+     - 317
+   * - Routability iterations 1 to 19
+     - 462
+   * - Timing-driven pass 2 (39 slew violations)
+     - 326
+   * - Last Nesterov iterations, then the stage's own timing estimate
+     - 100
+
+Half of the time goes to the two timing-driven passes, each a full repair_design and timing update on 129,000
+instances. A third goes to nineteen routability iterations of about 24 s each, which end with
+``GPL-0089 Routability finished. Reverting to minimal observed routing congestion, could not reach target``.
+The congestion never reached the placer's target, so these iterations leave the placement at the least
+congested snapshot.
+
+Not done
+--------
+
+- Any change to global placement changes every later stage, so it was left out of this release. Limiting the
+  routability iterations, or one timing-driven pass in place of two, would save five to ten minutes, to be
+  judged by the placed result and the global route overflow of a full run.
+- Stopping CI at the power grid database would bring it near 20 minutes, but the port buffers are placed by the
+  global placement stage, so the floorplan check fails its port check there. That was tried on the CI database
+  and not taken.
