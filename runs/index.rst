@@ -68,3 +68,53 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - 0 (router), 0 (sampled deck)
      - 16,229
      - 126,397
+   * - `extraction-rules <extraction-rules.rst>`_
+     - 96bbc79 database, ed3f1ee
+     - timing and electrical sign-off of the release 1.0 database with the seven-layer rules
+     - -17.16 (sign-off with seven-layer rules)
+     - -35
+     - +26.2 at SS, +3.2 at FF
+     - not run
+     - not run
+     - 16,229
+     - 126,397
+   * - `eco-round <eco-round.rst>`_
+     - 96bbc79 database, da42532 (eco.tcl)
+     - ECO round on the release 1.0 routed database, to its routed and extracted result
+     - -8.3 (own extraction)
+     - -17.3
+     - +28.1 at SS, +5.8 at FF
+     - not run
+     - 0 (router)
+     - not counted
+     - not counted
+   * - `surviving-mutants <surviving-mutants.rst>`_
+     - d3e04bd
+     - equivalence runs of mutants 6 and 109, both undecided
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `ci-time <ci-time.rst>`_
+     - 77f749f
+     - CI from a clean checkout (33.6 min) and global placement's time
+     - -39.2 (global placement)
+     - -1,906
+     - not judged
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - `release-1.1 <release-1.1.rst>`_
+     - da42532
+     - final: routed, ECO round, filled, GDS, full sign-off run (SIGNOFF PASS), own checks, hand-off views
+     - +4.31 (sign-off), +4.3 (own extraction)
+     - 0
+     - +26.0 at SS, +5.4 at FF
+     - 0
+     - 0 (router), 0 (sampled deck)
+     - 16,240
+     - 126,470
