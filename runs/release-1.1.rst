@@ -3,7 +3,8 @@ Release 1.1
 
 The release run is one uninterrupted ``make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` in a fresh
 ``git clone`` of commit da42532, with build/ linked to an empty folder, started at 01:00 UTC. Its sign-off run ended at
-05:56 UTC, 4 h 56 min after the start, and make then wrote the timing, power and IR reports. Nothing was pulled or repaired between stages. The RTL is that of the freeze
+05:56 UTC, and make ended with exit 0 at 06:02 UTC after writing the timing, power and IR reports, 18,113 s
+(5 h 2 min) of wall time. Nothing was pulled or repaired between stages. The RTL is that of the freeze
 at 3f1cc66. The commits after da42532 change only documents, run records and the pending list.
 
 .. image:: release-1.1-routed.png

@@ -23,7 +23,7 @@ full run is in runs/.
 | 1.1 | da42532 | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | runs/release-1.1.rst |
 
 The block is **signed off**: the release run of release 1.1, one uninterrupted `make -j3 signoff` in a clean
-checkout of commit da42532, ended SIGNOFF PASS 4 h 56 min after its start (run record release-1.1), and every own check of
+checkout of commit da42532, ended SIGNOFF PASS, and make exited 0 after 5 h 2 min of wall time (run record release-1.1), and every own check of
 it passed (scan flush, reset, idle power at 6.0%, the floorplan and port check). `make handoff` and
 `make handoff_damaged` passed on its views afterwards. RTL freeze is declared at commit 3f1cc66, with P = 4.
 Later commits change the flow, the checks and the documents.
