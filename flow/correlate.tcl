@@ -16,6 +16,7 @@ foreach file [liberty_files SS $flavours] {
 }
 read_db $routed_db
 set_parasitics
+set_via_estimate
 
 # GLOBAL ROUTE ESTIMATE
 # The routed database keeps the guides but not the global router's segments, so the global route is run again with the

@@ -19,15 +19,7 @@ foreach corner {slow fast} view {SS FF} {
 }
 read_db $::env(BUILD_DIR)/cts/pdec.odb
 set_parasitics
-
-# The detailed router puts about three vias on a long driver-to-load path for each one in the global route, so
-# the estimate takes three times the kit's via resistance (run record route-correlation). It is set per corner
-# because set_layer_rc without -corner writes the value into the database, where extraction would read it.
-foreach corner {slow fast} {
-  foreach via {V1 V2 V3 V4 V5 V6} resistance {5.16E-02 5.16E-02 5.16E-02 3.54E-02 3.54E-02 2.46E-02} {
-    set_layer_rc -via $via -corner $corner -resistance $resistance
-  }
-}
+set_via_estimate {slow fast}
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/pdec_func.sdc
 set block [ord::get_db_block]

@@ -60,6 +60,21 @@ proc set_parasitics {} {
   set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.246
 }
 
+# The detailed router puts about three vias on a long driver-to-load path for each one in the global route, so
+# estimates from global routes take three times the kit's via resistance (run record route-correlation).
+# set_layer_rc without -corner writes the value into the database, where extraction would read it, so a session
+# that writes a database names its corners.
+proc set_via_estimate {{corners {}}} {
+  foreach via {V1 V2 V3 V4 V5 V6} resistance {5.16E-02 5.16E-02 5.16E-02 3.54E-02 3.54E-02 2.46E-02} {
+    if {$corners eq ""} {
+      set_layer_rc -via $via -resistance $resistance
+    }
+    foreach corner $corners {
+      set_layer_rc -via $via -corner $corner -resistance $resistance
+    }
+  }
+}
+
 # EXTRACTION
 # OpenRCX files the over and under tables by the rule file's layer count, but looks them up by the smaller of
 # that count and the database's. A rule file for more layers than the database therefore gives a wire with

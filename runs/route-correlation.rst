@@ -158,8 +158,9 @@ Not checked
   release. A further setup pass after hold repair was not tried.
 - Hold was not studied. Hold at FF reads +3.2 ps in the stage's estimate and +5.0 ps with the flow's estimate,
   against +8.9 ps for the release database.
-- ``flow/correlate.tcl`` still estimates with the kit's via resistance, so ``eco/correlation.txt`` does not show
-  the stage's new estimate.
+- ``flow/correlate.tcl`` estimated with the kit's via resistance up to commit 88bea65, so the ECO stage's
+  ``eco/correlation.txt`` of that commit does not show the global route stage's new estimate. Both scripts now
+  take the estimate from one procedure of the flow library. No ECO stage has run with the change yet.
 - The M6 and M7 capacitance of ``set_parasitics`` reads 7% and 63% above the extraction for the nets that lie
   mainly on those layers (``eco/correlation.txt``). It was left as it is.
 - Only the slow corner and the functional mode were compared.
