@@ -9,7 +9,8 @@ cycle budget and timing target stays as it is.
 Three attempts were made. The third is kept: the searches' storage is written on gated clocks, one for each word
 position, which takes the load multiplexer off 2,560 flops. The node unit falls to 20,646 cells and the list unit
 to 57,887, and the block to 118,983 flat cells. The target is missed by 22,359 cells and stays open in the pending
-list.
+list. A fourth attempt, gated slot registers and a split fork sort in the path manager, saves another 2,400 cells
+with the bench passing, and is recorded here only, since it came after the release run had started.
 
 Where the cells go
 ------------------
@@ -129,12 +130,40 @@ below about a thousand cells in the path manager are within the run-to-run sprea
      - +16.7 ps, on the node size decode that fans out to every search's ranking (buffered by synthesis, not yet
        by placement repair). Cycles unchanged.
      - yes
+   * - 4
+     - Attempt 3 kept. In the path manager, 23 clock gates take the load mux off 712 slot flops (metrics, change
+       metrics, codeword bytes, entry paths, CRC and PC registers), and the fork sort compares the low nine bits
+       of each pair in its first cycle and the high nine bits in its second, with the stored low result as the
+       last bit. Measured after the release run had started, and not in release 1.2.
+     - 20,065
+     - 34,262
+     - Path manager's worst path +31 to +39 ps (+112 to +147 ps before), from a slot metric through the second
+       half compare into the entry registers. Cycles unchanged.
+     - no (record only)
 
 The sharing in attempt 2 saved only 348 cells a pair, which showed that the tournament was not what the searches
 cost. A search with its storage loaded every cycle (a measurement only) came out 887 cells smaller a pair, so
 the load multiplexers of the stored words were the cost, which attempt 3 removes. The parent-pointer select of
 attempt 1 gave 1 to 3 thousand cells only together with the change candidate formed in the compare cycle, and
 that path does not close.
+
+Attempt 4 was measured differently from the first three: the list unit alone with four seeds a commit and the
+baseline (commit 88bea65) in the same session, timed at SS with 5% derating. By that measure the baseline's node
+unit and path manager are 56,688 cells and attempt 4's 54,327, 2,361 fewer. The flow's synthesis of the whole
+block gives 118,983 and 116,551 flat cells. The fork sort gave 1,795 of the 2,595 cells that the path manager
+lost. The gates gave only 800, far less than the 4,984 cells of load multiplexers in the breakdown, because most
+of those multiplexers select among sources (reset, fork result, sum, parity fix) and those selects remain. The
+bench passed at P = 4 (2,997 cycles) and P = 8 (2,301 cycles), with coverage and mutants as in release 1.1, and a
+bench run with both list units side by side on the same inputs compared every list unit output for 194,200
+cycles without a difference. A simulation assertion checks that the candidate metrics hold still across a fork
+step, which the split compare needs, and it held in every run. Placement, the clock tree, routing, scan and the
+gate-level runs were not run on it, and no formal equivalence check was made. Its RTL change is kept as
+``list-rework-attempt4.patch`` against commit 88bea65.
+
+The same timing setup reads the baseline's worst path, from the node size register to a search's rank register,
+at -80.5 to -102.7 ps over the seeds, and at -23.1 ps without derating, where the table gives +16.7 ps for attempt
+3. The setup of that earlier figure was not recorded, so the two cannot be compared. The placed block of the
+release run meets setup on that logic (+2.5 ps after detailed placement).
 
 Result
 ------
@@ -179,8 +208,9 @@ What is open
 
 - The target of 35,000 cells for the node unit and the path manager, 22,359 over. The path manager is untouched
   and is 36,713 cells, of which the fork sort takes 8,592 and the four whole-node CRC and PC units 2,868.
-- The next candidates are clock gates for the other registers that load from one source, and a fork sort that
-  uses the order of the keep candidates, which is sorted at every fork step but a node's first.
+- Attempt 4 tried clock gates on the path manager's slot registers and a split fork sort, for 2,400 cells. The
+  remaining candidates are a fork sort that uses the order of the keep candidates, which is sorted at every fork
+  step but a node's first, and slots that select a parent pointer while the codeword stays where it is.
 - The gated storage has been through placement, the clock tree and global route (below). Detailed routing and
   sign-off come with the release run.
 
