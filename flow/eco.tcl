@@ -25,7 +25,10 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 
 # PARASITICS
-# The routed layout's own extraction, written by flow/extract.tcl in a session of its own.
+# The routed layout's own extraction, written by flow/extract.tcl in a session of its own. The SRAM clock branch
+# buffers are renamed first, since without it their nets lost their parasitics here and the round read FF hold
+# 10 ps better than the final stage.
+puts "eco: [rename_net_named_instances] instances renamed"
 read_spef -corner slow $output/routed.spef
 read_spef -corner fast $output/routed.spef
 

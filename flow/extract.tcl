@@ -15,6 +15,7 @@ foreach corner {slow fast} view {SS FF} {
   }
 }
 read_db $::env(EXTRACT_DB)
+rename_net_named_instances
 extract_with_rules $local_platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
 if {![file exists $::env(EXTRACT_SPEF)]} {

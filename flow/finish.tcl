@@ -22,17 +22,7 @@ set_parasitics
 set block [ord::get_db_block]
 
 # NAMES
-# The clock tree stage names some buffers after the nets they drive. A SPEF node such as net:197 then reads as a
-# pin of that instance, and the net's parasitics are lost, so those instances get a suffix.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL" && [$block findNet $name] ne ""} {
-    $inst rename ${name}_cell
-    incr renamed
-  }
-}
-puts "final: $renamed instances renamed"
+puts "final: [rename_net_named_instances] instances renamed"
 
 # DATABASE AND NETLIST
 # The database and the DEF are written ahead of extraction, because extract_parasitics drops the router's

@@ -105,6 +105,22 @@ proc extract_with_rules {rules} {
   extract_parasitics -ext_model_file $rules
 }
 
+# The clock tree stage names some buffers after the nets they drive. A SPEF node such as net:197 then reads as a
+# pin of that instance, and the net's parasitics are lost, so those instances get a suffix before any SPEF is read.
+proc rename_net_named_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne ""} {
+      $inst rename ${name}_cell
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 proc load_stage {stage} {
   read_libraries SS
   read_db $::env(BUILD_DIR)/$stage/pdec.odb
