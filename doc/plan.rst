@@ -441,8 +441,9 @@ synthesized cells.
 
 For release 1.2 the searches' stored words went onto gated clocks (run record list-rework), which takes the
 load multiplexer off 2,560 flops. The node unit synthesizes to 20,646 cells, the path manager is unchanged at
-36,713, and the block to 119,574 cells with the hierarchy kept and 118,983 flat. The target of 35,000 cells for
-the node unit and the path manager together is not met.
+36,713, and the block to 119,574 cells with the hierarchy kept and 118,983 flat. The first release run of 1.2
+placed 122,137 cells (sign-off's count, with scan, the clock tree and repair). The target of 35,000 cells for the
+node unit and the path manager together is not met.
 
 Floorplan
 ---------

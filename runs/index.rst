@@ -160,7 +160,7 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - not counted
    * - `list-rework <list-rework.rst>`_
      - c9b2a08, da0bffe
-     - list unit synthesized by function and in three attempts; flow to global route on the kept attempt
+     - list unit synthesized by function and in four attempts; flow to global route on the kept attempt
      - -0.5 (global route, kit via resistance)
      - -0.5
      - +27.0 at SS, +3.2 at FF
@@ -168,3 +168,13 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - not run
      - 14,355 (synthesis)
      - 118,983 (synthesis)
+   * - `release-1.2-first-run <release-1.2-first-run.rst>`_
+     - 4da7575, efcfa24
+     - final: routed, ECO round, filled, GDS, full sign-off run (SIGNOFF FAIL on FF hold), own checks, hand-off views; ECO round and final stage run again with the fix
+     - +5.07 (sign-off), +5.1 (own extraction)
+     - 0
+     - +27.1 at SS, -3.57 at FF (sign-off); +5.9 at FF after the fix (own extraction)
+     - 0
+     - 0 (router), 0 (sign-off deck)
+     - 15,656
+     - 120,574

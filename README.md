@@ -21,6 +21,7 @@ full run is in runs/.
 |---|---|---|---|
 | 1.0 | 647337e (sign-off run), 96bbc79 (record) | SIGNOFF OPEN: slew open; setup read +0.68 ps with the kit's ten-layer extraction rules, -17.2 ps with the seven-layer ones | runs/second-full-pass.rst |
 | 1.1 | da42532 | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | runs/release-1.1.rst |
+| 1.2, first run | 4da7575 | SIGNOFF FAIL: hold at FF -3.57 ps on four SRAM write ports, 27 passed; the ECO round had lost the SRAM clock branches' parasitics (fixed in efcfa24) | runs/release-1.2-first-run.rst |
 
 The block is **signed off**: the release run of release 1.1, one uninterrupted `make -j3 signoff` in a clean
 checkout of commit da42532, ended SIGNOFF PASS, and make exited 0 after 5 h 2 min of wall time (run record release-1.1), and every own check of
@@ -32,6 +33,13 @@ c9b2a08 to recover the list unit's area (DR11): the least-reliable searches now 
 clocks, which brings the block from 126,416 to 118,983 synthesized cells with the bench, coverage and mutant
 checks passing at the same 2,997 cycles. The target of 35,000 cells for the node unit and path manager is not met
 (57,359, run record list-rework). The hand-off models now carry early clock-to-output arcs as well.
+
+The first release run of 1.2, from a clean checkout of 4da7575, ran every stage and every own check but ended
+SIGNOFF FAIL on hold at FF (-3.57 ps at four SRAM write ports). The ECO round had read those paths 10 ps better
+than the final stage, because the SRAM clock branch buffers carried their nets' names and the round lost those
+nets' parasitics. From efcfa24 on, the round renames them before it reads the extraction, and rerun on the same
+routed database it repaired the paths to +5.9 ps (run record release-1.2-first-run). Release 1.2 needs a new run
+from a clean checkout.
 
 Release 1.0 was not signed off, and its setup figure was wrong. Its sign-off run extracted with the kit's
 ten-layer rules on our seven-layer stack, which read the middle layers' capacitance low, and passed setup at
