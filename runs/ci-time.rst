@@ -104,6 +104,12 @@ exited 0 after 1,759 s (29.3 minutes). The machine had a load of about eight fro
 A second run, in a fresh clone of commit 17bc44c on an idle machine (load under 1), exited 0 after 1,631 s
 (27.2 minutes), with synthesis 430 s, floorplan to power grid 296 s and global placement 645 s.
 
-The flow is the longest branch, and it alone takes 27 to 29 minutes, so the 20-minute aim is still missed by
-seven to nine. Global placement and synthesis are two thirds of it. One timing-driven pass in place of two halves global
+A third run, ``bash .ci/run`` with an empty HOME in a fresh clone of commit b2d62da on an otherwise idle machine,
+exited 0 after about 1,390 s (23.2 minutes, from the clone at 18:07:34 UTC to the log's last write at 18:30:44),
+with synthesis 369 s, floorplan to power grid 214 s and global placement 573 s. The flow files that CI runs are
+those of 17bc44c apart from the flow library's new procedures, so the four minutes saved most likely lie in
+the machine, which replaced the one of the earlier runs. This was not measured further.
+
+The flow is the longest branch, and it alone takes 23 to 29 minutes, so the 20-minute aim is still missed by
+three to nine. Global placement and synthesis are two thirds of it. One timing-driven pass in place of two halves global
 placement again but left 20 slew misses after placement (global-place-routability), so it was not taken.

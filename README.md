@@ -47,7 +47,7 @@ ten-layer rules on our seven-layer stack, which read the middle layers' capacita
 with the flow (run record extraction-rules).
 
 What is open: the planned size of 100,000 cells and the release-1.2 list target (DR11, list-rework); CI's run
-time of 27.2 minutes against the 20-minute aim (ci-time); and three surviving mutants whose equivalence runs
+time of 23.2 minutes against the 20-minute aim (ci-time); and three surviving mutants whose equivalence runs
 were undecided (surviving-mutants).
 
 ## Targets
@@ -81,7 +81,7 @@ says otherwise.
 | Coverage of the RTL by the testbench | 90% of lines and branches | 99.95% of lines, 99.66% of branches | release-1.1 |
 | Gate-level runs of the bench on the final netlist | pass | 24 of 24 | release-1.1 |
 | Hand-off views (own check) | read back, models within 3 ps of the flat block | pass at SS, TT and FF; clock-to-output within 0.01 ps at the SDC's load | make handoff, release-1.1 |
-| CI run time | 20 minutes | 27.2 minutes from a clean checkout of 17bc44c on an idle machine, 29.3 on a loaded one (open; 33.6 for release 1.1) | runs/ci-time.rst |
+| CI run time | 20 minutes | 23.2 minutes from a clean checkout of b2d62da on an idle machine, 27.2 for 17bc44c on the machine before it, 29.3 on a loaded one (open; 33.6 for release 1.1) | runs/ci-time.rst |
 
 ## Using it
 
