@@ -259,9 +259,15 @@ Trace and output
 
 The origin map of each forking node is written to the trace area when the node is done. After the final choice the
 maps are read from the last fork down, one a cycle, and the winner's slot at every forking node is resolved and
-written back in groups of 16. The output walk then reads the schedule again from its start, one node or one stored
-word a cycle, takes the winner's byte of each decoded-bit word, drops frozen and PC leaves and packs the rest into
-32-bit beats after the header.
+written back in groups of 16.
+
+The output walk does not read the schedule's code area, because a ring commit may change an entry after the
+decoder has read it. As the decoder reads each entry, it marks two leaf maps of 1,024 bits in flops: the leaves
+that carry output bits (neither frozen nor PC) and the first leaf of every forking node. The walk goes through the
+maps in leaf order, one stretch of a decoded-bit word a cycle, where a stretch ends at the next forking node's first
+leaf. It takes the winner's byte of that word, keeps the marked output leaves and packs them into 32-bit beats
+after the header. A word without a marked leaf is passed over together with the rest of its row of 32 leaves, and
+the slots of each group of 16 forks are read from the trace area ahead of the group's first fork.
 
 Data path at P = 4
 ~~~~~~~~~~~~~~~~~~

@@ -715,29 +715,48 @@ def polar_timing(nodes, log_n, info_bits, pe_count=PE_COUNT):
     groups = -(-entries // 8)
     walk_start = last.done + winner - block_end + entries + groups + 5
 
-    # output walk
-    cycle = walk_start + 3
+    # output walk over the leaf maps: a cycle for each stretch of a word between node starts, a cycle to move past
+    # words without output leaves or node starts (to the next such word of the row, or to the next row), and a
+    # cycle for the slot group ahead of every sixteenth forking node
+    output_leaf = [False] * size
+    node_start = [False] * size
+    for node in nodes:
+        for offset in node_output_offsets(node):
+            output_leaf[node["position"] + offset] = True
+        if node["node_type"] != RATE0:
+            node_start[node["position"]] = True
+    marked = [info or start for info, start in zip(output_leaf, node_start)]
+
+    def word_marked(word, first=0):
+        return any(marked[8 * word + leaf] for leaf in range(first, 8))
+
+    cycle = walk_start + 1
+    word = 0
+    offset = 0
     fork_index = 0
     last_read = None
     last_bits = 0
-    for node in nodes:
-        node_type = node["node_type"]
-        node_size = 1 << node["stage"]
-        span = node_size // 8 if node_type in (RATE1, SPC) and node_size >= 8 else 1
-        carried = node_output_offsets(node)
-        if span > 1:
-            reads = [(cycle + word, sum(1 for offset in carried if offset >> 3 == word)) for word in range(span)]
-        else:
-            reads = [(cycle, len(carried))]
-        for read, bits in reads:
+    while word < size // 8:
+        if word_marked(word, offset):
+            base = 8 * word
+            if node_start[base + offset]:
+                if fork_index % TRACE_GROUP == 0:
+                    cycle += 1
+                fork_index += 1
+            end = next((leaf for leaf in range(offset + 1, 8) if node_start[base + leaf]), 8)
+            bits = sum(output_leaf[base + offset:base + end])
             if bits:
-                last_read, last_bits = read, bits
-        if node_type != RATE0:
-            # the first forking node of a trace group also reads the group's entry
-            if fork_index % TRACE_GROUP == 0 and span == 1:
-                span += 1
-            fork_index += 1
-        cycle += span
+                last_read, last_bits = cycle, bits
+            cycle += 1
+            if end < 8:
+                offset = end
+                continue
+        else:
+            cycle += 1
+        row = word // 4
+        later = [w for w in range(word + 1, 4 * row + 4) if word_marked(w)]
+        word = later[0] if later else 4 * row + 4
+        offset = 0
     if last_read is None:
         raise ScheduleError("schedule carries no information bit")
 

@@ -748,13 +748,13 @@ def test_polar_cycles():
     first = timing.nodes[0].last_word
     descents = sum(node.last_word - previous.done for previous, node in zip(timing.nodes, timing.nodes[1:]))
     list_unit = sum(node.done - node.last_word for node in timing.nodes)
-    assert (first, descents, list_unit, timing.total - timing.nodes[-1].done) == (185, 1063, 874, 179)
-    assert timing.total == model.cycles(polar_block(code), 8) == 2301 < 2800
+    assert (first, descents, list_unit, timing.total - timing.nodes[-1].done) == (185, 1063, 874, 184)
+    assert timing.total == model.cycles(polar_block(code), 8) == 2306 < 2800
 
     # counts of the RTL in the testbench
-    for size, info_bits, crc_type, count in ((32, 32, CRC_NONE, 52), (64, 1, CRC_NONE, 43), (32, 8, CRC_NONE, 98),
-                                             (64, 11, CRC_NONE, 112), (256, 40, CRC_11, 420),
-                                             (512, 64, CRC_11, 742), (1024, 128, CRC_11, 1407)):
+    for size, info_bits, crc_type, count in ((32, 32, CRC_NONE, 51), (64, 1, CRC_NONE, 44), (32, 8, CRC_NONE, 96),
+                                             (64, 11, CRC_NONE, 111), (256, 40, CRC_11, 420),
+                                             (512, 64, CRC_11, 748), (1024, 128, CRC_11, 1421)):
         assert model.cycles(polar_block(schedule.PolarCode(size, info_bits, crc_type)), 8) == count, (size, info_bits)
 
     # a schedule ending in a rate-0 node waits for its last sums
@@ -780,8 +780,8 @@ def test_polar_cycles_p4():
     first = timing.nodes[0].last_word
     descents = sum(node.last_word - previous.done for previous, node in zip(timing.nodes, timing.nodes[1:]))
     list_unit = sum(node.done - node.last_word for node in timing.nodes)
-    assert (first, descents, list_unit, timing.total - timing.nodes[-1].done) == (297, 1647, 874, 179)
-    assert timing.total == model.cycles(polar_block(code), 4) == 2997 <= 4400 - 200 * 4
+    assert (first, descents, list_unit, timing.total - timing.nodes[-1].done) == (297, 1647, 874, 184)
+    assert timing.total == model.cycles(polar_block(code), 4) == 3002 <= 4400 - 200 * 4
 
     # two tokens a word, and one cycle less after a stage-6 f step
     word_spacing(timing, 2)

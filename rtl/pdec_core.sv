@@ -97,7 +97,11 @@ module pdec_core
   logic out_crc_pass;
   logic out_sched_error;
   logic out_done;
-  logic [7:0] block_sched_start;
+  logic map_write;
+  logic map_fork;
+  logic [9:0] map_fork_position;
+  logic [4:0] map_info_row;
+  logic [31:0] map_info_bits;
   logic [10:0] block_info_bits;
   logic [15:0] block_tag;
 
@@ -142,7 +146,11 @@ module pdec_core
     .out_crc_pass(out_crc_pass),
     .out_sched_error(out_sched_error),
     .out_done(out_done),
-    .block_sched_start(block_sched_start),
+    .map_write(map_write),
+    .map_fork(map_fork),
+    .map_fork_position(map_fork_position),
+    .map_info_row(map_info_row),
+    .map_info_bits(map_info_bits),
     .block_info_bits(block_info_bits),
     .block_tag(block_tag),
     .hold(hold),
@@ -355,8 +363,13 @@ module pdec_core
   pdec_out_phase out_phase (
     .clk(clk),
     .rst(rst),
+    .block_start(list_block_start),
+    .map_write(map_write),
+    .map_fork(map_fork),
+    .map_fork_position(map_fork_position),
+    .map_info_row(map_info_row),
+    .map_info_bits(map_info_bits),
     .start(out_start),
-    .sched_start(block_sched_start),
     .info_bits(block_info_bits),
     .tag(block_tag),
     .crc_pass(out_crc_pass),

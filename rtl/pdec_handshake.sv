@@ -34,20 +34,22 @@ module pdec_handshake
   logic action_done;
 
   // SYNCHRONIZERS
+  // The ring domain runs on through a core reset, so these stages take no reset and carry the ring's levels
+  // throughout. A reset value would show the core a level that the ring side does not hold.
   pdec_sync #(
-    .RESET_VALUE(1'b0)
+    .USE_RESET(1'b0)
   ) req_sync_flops (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .data_in(req),
     .data_out(req_sync)
   );
 
   pdec_sync #(
-    .RESET_VALUE(1'b1)
+    .USE_RESET(1'b0)
   ) enable_sync_flops (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .data_in(ring_enable),
     .data_out(enable)
   );

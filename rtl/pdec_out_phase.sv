@@ -1,12 +1,19 @@
-// Output phase: walks the schedule in leaf order and packs the winner's information bits into output beats.
+// Output phase: walks the leaves in order and packs the winner's information bits into output beats.
 module pdec_out_phase
   import pdec_pkg::*;
 (
   input  logic clk,
   input  logic rst,
 
+  // leaf maps, written from the decoder's read of each entry
+  input  logic block_start,
+  input  logic map_write,
+  input  logic map_fork,
+  input  logic [9:0] map_fork_position,
+  input  logic [4:0] map_info_row,
+  input  logic [31:0] map_info_bits,
+
   input  logic start,
-  input  logic [7:0] sched_start,
   input  logic [10:0] info_bits,
   input  logic [15:0] tag,
   input  logic crc_pass,
@@ -59,150 +66,154 @@ module pdec_out_phase
     end
   end
 
-  // ENTRY FETCH
-  // The schedule RAM holds its read data, so an entry waits on the read bus until the node stage takes it. A
-  // forking node that opens a group of sixteen reads the group's slots in the cycle it is taken.
+  // LEAF MAPS
+  // The decoder reads each schedule entry once, and a ring commit may change the entry after that read. The walk
+  // therefore never reads the schedule's code area. It works from two maps written at the decoder's read: the
+  // leaves that carry output bits, and the first leaf of every forking node.
+  logic [31:0][31:0] info_map;
+  logic [31:0][31:0] fork_map;
+
+  always_ff @(posedge clk) begin
+    if (rst || block_start) begin
+      info_map <= '0;
+      fork_map <= '0;
+    end else if (map_write) begin
+      info_map[map_info_row] <= info_map[map_info_row] | map_info_bits;
+      if (map_fork) begin
+        fork_map[map_fork_position[9:5]][map_fork_position[4:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // WALK
+  // One cycle per stretch of a word that belongs to one node, so a word is read once for every forking node that
+  // starts inside it and once more for leaves ahead of the first. From the end of a word the walk goes on to the
+  // next word of its row of 32 leaves that holds an output leaf or a node start, or else to the next row, so a
+  // stretch of frozen leaves costs a cycle a row. A forking node that opens a group of sixteen first reads the
+  // group's slots from the trace area, which costs a cycle.
   logic walking;
-  logic more_entries;
-  logic entry_valid;
   logic group_read;
-  logic [7:0] entry_address;
+  logic [6:0] word_address;
+  logic [2:0] offset;
   logic [7:0] fork_index;
   logic [47:0] slot_group;
-  sched_entry_t entry;
-  logic take;
-  logic entry_forking;
-  logic entry_opens_group;
-  logic fetch;
+  logic [2:0] node_slot;
+  logic [31:0] info_row;
+  logic [31:0] fork_row;
+  logic [7:0] info_word;
+  logic [7:0] fork_word;
+  logic [7:0] rest;
+  logic [7:0] later_forks;
+  logic [7:0] segment;
+  logic [2:0] next_offset;
+  logic [3:0] row_words;
+  logic [3:0] later_words;
+  logic [6:0] next_word;
+  logic current_empty;
+  logic fork_here;
+  logic needs_group;
+  logic advance;
+  logic word_end;
+  logic move;
+  logic [2:0] read_slot;
   logic pack_valid;
   logic ending;
 
-  assign entry = sched_read_data;
-  assign entry_forking = entry.node_type != NODE_RATE0;
-  assign entry_opens_group = entry_forking && fork_index[3:0] == 4'd0;
+  assign info_row = info_map[word_address[6:2]];
+  assign fork_row = fork_map[word_address[6:2]];
+  assign info_word = info_row[8 * word_address[1:0] +: 8];
+  assign fork_word = fork_row[8 * word_address[1:0] +: 8];
+  assign rest = 8'hFF << offset;
+  assign current_empty = ((info_word | fork_word) & rest) == 8'd0;
+  assign fork_here = fork_word[offset];
+  assign later_forks = fork_word & rest & ~(8'd1 << offset);
 
-  // NODE STAGE
-  // A node takes one cycle per stored word that holds information bits, and at least one cycle.
-  logic node_active;
-  logic node_finishing;
-  logic [2:0] words_left;
-  logic [6:0] word_address;
-  logic [1:0] word_index;
-  logic [2:0] node_slot;
-  logic [31:0] node_info;
-  sched_entry_t node;
-  logic [31:0] entry_span;
-  logic [31:0] info_offsets;
-  logic [2:0] entry_words;
-
-  assign node_finishing = node_active && words_left == 3'd1;
-  assign take = walking && entry_valid && !group_read && (!node_active || node_finishing) && !stall;
-  assign fetch = walking && more_entries && !stall && (take ? !entry_opens_group && !entry.last : !entry_valid);
-
-  assign entry_span = entry.stage >= 4'd5 ? 32'hFFFF_FFFF : (32'd1 << (5'd1 << entry.stage[2:0])) - 32'd1;
-
+  // The stretch runs from the offset up to the next node start in the word, or to its end.
   always_comb begin
-    case (entry.node_type)
-      NODE_RATE1: info_offsets = entry_span & ~entry.pc_mask;
-      NODE_SPC: info_offsets = entry_span & ~entry.pc_mask & ~32'd1;
-      NODE_REP: info_offsets = (entry_span ^ (entry_span >> 1)) & ~entry.pc_mask;
-      default: info_offsets = 32'd0;
-    endcase
+    segment = rest;
+    next_offset = '0;
+    for (int j = 7; j > 0; j--) begin
+      if (later_forks[j]) begin
+        segment = rest & ~(8'hFF << j);
+        next_offset = 3'(j);
+      end
+    end
   end
 
   always_comb begin
-    if (entry.node_type == NODE_RATE1 || entry.node_type == NODE_SPC) begin
-      entry_words = entry.stage > 4'd3 ? 3'(1 << (entry.stage - 4'd3)) : 3'd1;
+    for (int k = 0; k < 4; k++) begin
+      row_words[k] = (info_row[8 * k +: 8] | fork_row[8 * k +: 8]) != 8'd0;
+    end
+    later_words = row_words & (4'b1110 << word_address[1:0]);
+    next_word = {word_address[6:2] + 5'd1, 2'd0};
+    for (int k = 3; k > 0; k--) begin
+      if (later_words[k]) begin
+        next_word = {word_address[6:2], 2'(k)};
+      end
+    end
+  end
+
+  assign word_end = later_forks == 8'd0;
+  assign needs_group = fork_here && fork_index[3:0] == 4'd0 && !group_read;
+  assign advance = walking && !current_empty && !needs_group && !stall;
+  assign move = walking && !stall && (current_empty || (advance && word_end));
+
+  always_comb begin
+    if (fork_here && group_read) begin
+      read_slot = sched_read_data[2:0];
+    end else if (fork_here) begin
+      read_slot = slot_group[3 * fork_index[3:0] +: 3];
     end else begin
-      entry_words = 3'd1;
+      read_slot = node_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walking <= 1'b0;
-      entry_valid <= 1'b0;
       group_read <= 1'b0;
-      node_active <= 1'b0;
     end else if (start) begin
       walking <= !sched_error;
-      more_entries <= 1'b1;
-      entry_valid <= 1'b0;
       group_read <= 1'b0;
-      node_active <= 1'b0;
-      entry_address <= sched_start;
+      word_address <= '0;
+      offset <= '0;
       fork_index <= '0;
     end else if (!stall) begin
-      group_read <= take && entry_opens_group;
+      group_read <= walking && needs_group;
       if (group_read) begin
         slot_group <= sched_read_data[47:0];
-        node_slot <= sched_read_data[2:0];
       end
 
-      if (fetch) begin
-        entry_address <= entry_address + 8'd1;
-      end
-      entry_valid <= fetch || (entry_valid && !take);
-
-      if (node_active) begin
-        words_left <= words_left - 3'd1;
-        word_address <= word_address + 7'd1;
-        word_index <= word_index + 2'd1;
-        if (node_finishing) begin
-          node_active <= 1'b0;
-          if (node.last) begin
-            walking <= 1'b0;
-          end
-        end
-      end
-
-      if (take) begin
-        node <= entry;
-        node_active <= 1'b1;
-        words_left <= entry_words;
-        word_index <= '0;
-        node_info <= info_offsets;
-        more_entries <= !entry.last;
-        if (entry.node_type == NODE_REP) begin
-          word_address <= 7'((11'(entry.position) + (11'd1 << entry.stage) - 11'd1) >> 3);
-        end else begin
-          word_address <= entry.position[9:3];
-        end
-        if (entry_forking) begin
+      if (advance) begin
+        offset <= next_offset;
+        if (fork_here) begin
           fork_index <= fork_index + 8'd1;
-          node_slot <= slot_group[3 * fork_index[3:0] +: 3];
+          node_slot <= read_slot;
+        end
+      end
+      if (move) begin
+        offset <= '0;
+        word_address <= next_word;
+        if (next_word == 7'd0) begin
+          walking <= 1'b0;
         end
       end
 
-      // The walk stops with the last information bit. Frozen nodes after it are not read, because the next block
-      // may already fetch its first entries through the same port.
+      // The walk stops with the last information bit.
       if (pack_valid && ending) begin
         walking <= 1'b0;
       end
     end
   end
 
-  assign sched_read = fetch || (take && entry_opens_group);
-  assign sched_address = take && entry_opens_group ? 8'(TRACE_BASE) + {1'b0, fork_index[7:4], 3'd0} : entry_address;
+  assign sched_read = walking && needs_group && !stall;
+  assign sched_address = 8'(TRACE_BASE) + {1'b0, fork_index[7:4], 3'd0};
 
   // WORD READS
   logic [7:0] word_mask;
 
-  always_comb begin
-    if (node.node_type == NODE_RATE0) begin
-      word_mask = 8'd0;
-    end else if (node.node_type == NODE_REP && node.stage > 4'd5) begin
-      word_mask = 8'h80;
-    end else if (node.stage < 4'd3) begin
-      word_mask = node_info[7:0] << node.position[2:0];
-    end else if (node.node_type == NODE_REP) begin
-      word_mask = node_info[8 * ((1 << (node.stage - 4'd3)) - 1) +: 8];
-    end else begin
-      word_mask = node_info[8 * word_index +: 8];
-    end
-  end
-
-  assign bit_read = node_active && !stall && word_mask != 8'd0;
+  assign word_mask = info_word & segment;
+  assign bit_read = advance && word_mask != 8'd0;
   assign bit_address = word_address;
 
   // PACKING
@@ -245,7 +256,7 @@ module pdec_out_phase
       data_valid <= bit_read;
       data_source <= plan_source;
       data_count <= plan_count;
-      data_slot <= group_read ? sched_read_data[2:0] : node_slot;
+      data_slot <= read_slot;
       pack_valid <= data_valid;
       pack_bits <= compact;
       pack_count <= data_count;
@@ -307,8 +318,8 @@ module pdec_out_phase
     end
   end
 
-  logic unused_fields;
+  logic unused_read;
 
-  assign unused_fields = ^{node.pc_mask, node.reserved};
+  assign unused_read = ^sched_read_data[63:48];
 
 endmodule

@@ -40,9 +40,13 @@ module pdec_sched_ctrl
   output logic out_crc_pass,
   output logic out_sched_error,
   input  logic out_done,
-  output logic [7:0] block_sched_start,
   output logic [10:0] block_info_bits,
   output logic [15:0] block_tag,
+  output logic map_write,                              // leaf maps of the output walk
+  output logic map_fork,
+  output logic [9:0] map_fork_position,
+  output logic [4:0] map_info_row,
+  output logic [31:0] map_info_bits,
 
   // pipeline control
   output logic hold,
@@ -330,6 +334,30 @@ module pdec_sched_ctrl
       if (arm) begin
         next_valid <= 1'b0;
         info_count <= info_count + next_leaves - 11'(next_pc_count);
+      end
+    end
+  end
+
+  // LEAF MAPS
+  // Each entry read marks its output leaves and, for a forking node, its first leaf. A node of up to 32 leaves
+  // lies inside one row of 32. A REP node above that carries only its last leaf, which no PC bit reaches.
+  logic [10:0] raw_last_leaf;
+
+  assign raw_last_leaf = raw_end - 11'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || blk_start) begin
+      map_write <= 1'b0;
+    end else begin
+      map_write <= raw_valid;
+      map_fork <= raw_forking;
+      map_fork_position <= raw_entry.position;
+      if (raw_entry.node_type == NODE_REP && raw_entry.stage > 4'd5) begin
+        map_info_row <= raw_last_leaf[9:5];
+        map_info_bits <= 32'h8000_0000;
+      end else begin
+        map_info_row <= raw_entry.position[9:5];
+        map_info_bits <= (raw_info_offsets & ~raw_entry.pc_mask) << raw_entry.position[4:0];
       end
     end
   end
@@ -907,7 +935,6 @@ module pdec_sched_ctrl
             block_state <= BLOCK_DECODE;
             log_n <= blk_desc.log_n;
             crc_type <= blk_desc.crc_type;
-            block_sched_start <= blk_desc.sched_start;
             block_info_bits <= blk_desc.info_bits;
             block_tag <= blk_desc.tag;
           end
@@ -993,6 +1020,6 @@ module pdec_sched_ctrl
                            out.first, out.stage, out.combine, out.ps_read, out.ps_column, out.ps_root,
                            out.ps_root_word, out.ps_stack, out.ps_stack_read, out.ps_stack_write,
                            out.ps_stack_index, out.ps_write, out.ps_address, out.flop_g, out.flop_offset, out.chain,
-                           out.chain_stage, out.half, raw_size[15:11]};
+                           out.chain_stage, out.half, raw_size[15:11], raw_last_leaf[10], raw_last_leaf[4:0]};
 
 endmodule
