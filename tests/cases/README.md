@@ -10,3 +10,9 @@ after its own blocks. Its rate-1 and SPC nodes of 1 to 32 leaves, some with PC l
 both the least reliable leaves inside and across words and the fork candidates' metrics. Each case has its input beats (`_in`), schedule memory (`_sched`), expected
 output beats (`_out`) and expected cycle counts, `_cycles` at P = 8 and `_cycles_p4` at P = 4, where 0 means that
 the count is not checked.
+
+`python3 model/gen_hazard.py` writes the `commit_*` cases of our own hazard bench (`make bench-hazard`). Each holds
+one error-free block of an NR code at address 0, and its `_commit` file holds the address and the new value of one
+entry of that code, which the bench commits while the block decodes. Their `_out` holds two output blocks: the
+block decoded with the entry as loaded, then the outcome with the committed entry, which is a schedule error in
+every case.
