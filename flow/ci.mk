@@ -10,7 +10,7 @@ CI_PLACED_DB ?= $(BUILD_DIR)/global_place/pdec.odb
 
 .PHONY: ci ci-files ci-function ci-mutants ci-place ci-early ci-floorplan
 
-ci: ci-files ci-function ci-mutants ci-place ci-early ci-floorplan
+ci: ci-files ci-function bench-hazard ci-mutants ci-place ci-early ci-floorplan
 
 # FUNCTION
 # design.json lists the package first and then every other module in rtl/, in name order.

@@ -105,6 +105,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME` (default /opt/orfs/flow).
 | `make idle_power` | our own idle power check: standard-cell power in the idle window of the workload run against its busy window, on the final netlist with its extraction |
 | `make final_check` | the floorplan, scan, port and SLVT check on the final database |
 | `make bench-p8` | the bench with eight PEs per path, the other buildable P |
+| `make bench-hazard` | our own bench of schedule commits swept over a block in flight and of CTRL.enable across a core reset, at P = 4 and P = 8; `make ci` runs it |
 | `tests/equiv/run_equiv.sh MUTANT DIR` | an equivalence run of a surviving mutant against the original RTL; exits 0 only on a proof |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py`, `gen_randsched.py`, `gen_multipass.py` | regenerate the test cases in tests/cases/ |
