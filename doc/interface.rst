@@ -121,7 +121,7 @@ so every LLR inside the decoder is symmetric.
      - 0 none, 1 CRC6, 2 CRC11; 0 for a small block
    * - 26:19
      - start address of the code's node schedule
-     - any; 192 and above give a schedule error
+     - any; 192 and above give a polar block a schedule error, and a small block ignores the field
    * - 47:32
      - tag, returned in the output header
      -
@@ -159,8 +159,8 @@ is the message bit a(n).
    * - 31
      - 0
 
-CRC pass is 1 when the chosen path passed its CRC and PC checks. It is also 1 for CRC type none and for small
-blocks, which carry no check.
+CRC pass is 1 when the chosen path passed its CRC and PC checks. With CRC type none it is 1 unless every path
+failed its PC check, and it is 1 for small blocks, which carry no check.
 
 Blocks leave in the order in which they arrived. Two channel buffers are used in turn, so the next block can be
 received while the current one is decoded. A buffer is freed when the decoder has handed the block's last output
@@ -250,7 +250,8 @@ So the four decoders on the SoC need no strap pins.
    * - 0x00
      - CTRL
      - read, write
-     - bit 0 enable, reset value 1. While it is 0 no new block is accepted.
+     - bit 0 enable, reset value 1. While it is 0 no new block is accepted. The LLR beats of a block whose
+       descriptor has been taken are still received.
    * - 0x04
      - STATUS
      - read
@@ -260,19 +261,22 @@ So the four decoders on the SoC need no strap pins.
      - ERRORS
      - read
      - bits 7:0 dropped input blocks, 15:8 schedule errors, 23:16 dropped ring writes; each count saturates at 255.
-       A malformed block whose schedule error is found while it arrives counts in bits 7:0 and in bits 15:8
+       A schedule error is counted when the decoder finds it. The decoder starts a polar block while it arrives,
+       so a dropped block also counts in bits 15:8 if its schedule error was found before the drop, which depends
+       on the timing of its input.
    * - 0x0C
      - BLOCKS_IN
      - read
-     - well-formed input blocks accepted
+     - well-formed input blocks accepted, counted at the block's last LLR beat
    * - 0x10
      - BLOCKS_OUT
      - read
-     - output blocks completed
+     - output blocks completed, counted when the last beat is transferred at the port
    * - 0x14
      - CRC_FAILS
      - read
-     - output blocks with CRC pass 0
+     - output blocks with CRC pass 0, counted when the last beat enters the output registers. With ``dec_ready``
+       low a read can therefore show a block in CRC_FAILS before it is in BLOCKS_OUT.
    * - 0x18
      - SCHED_ADDR
      - read, write
@@ -284,18 +288,21 @@ So the four decoders on the SoC need no strap pins.
    * - 0x20
      - SCHED_HIGH
      - read, write
-     - bits 63:32. A write commits the entry to SCHED_ADDR, and SCHED_ADDR is incremented when the commit is
-       taken
+     - bits 63:32. A write commits the entry to the address in SCHED_ADDR. Unless the commit is refused,
+       SCHED_ADDR is incremented in the cycle after byte 5, and the commit keeps its address even if SCHED_ADDR
+       is written before the core takes it.
    * - 0x24
      - ID
      - read
      - 0x50444543
 
-Other addresses, and the unused bits of CTRL and SCHED_ADDR, read as 0 and ignore writes. A read returns the
-register value sampled as byte 2 passes, and a write takes effect in the cycle after byte 5. CTRL, SCHED_ADDR, SCHED_LOW, SCHED_HIGH and ERRORS bits 23:16 are
-held on the ring side and read back exactly. The other values belong to the core. The ring side keeps a snapshot
-of them, refreshed continuously over the clock-domain handshake, and a read returns a snapshot taken no more than
-64 ``ring_clk`` cycles earlier.
+Other addresses, and the unused bits of CTRL and SCHED_ADDR, read as 0 and ignore writes. Writes to the read-only
+registers (STATUS, ERRORS, BLOCKS_IN, BLOCKS_OUT, CRC_FAILS and ID) are ignored as well, and none of these ignored
+writes counts as a dropped ring write. A read returns the register value sampled as byte 2 passes, and a write
+takes effect in the cycle after byte 5. CTRL, SCHED_ADDR, SCHED_LOW, SCHED_HIGH and ERRORS bits 23:16 are held on
+the ring side and read back exactly. The other values belong to the core. The ring side keeps a snapshot of them,
+refreshed continuously over the clock-domain handshake, and a read returns a snapshot taken no more than 64
+``ring_clk`` cycles earlier.
 
 Where requests meet
 -------------------
@@ -308,9 +315,9 @@ Where requests meet
 - A commit while the previous commit is still crossing to the core is refused and counted. One crossing takes
   about six ``ring_clk`` cycles, so commits in back-to-back packets are not refused while the decoder leaves the
   schedule memory free.
-- A refused commit changes nothing but the count. SCHED_ADDR keeps its value, so the host sees the refusal by
-  reading SCHED_ADDR (or ERRORS bits 23:16) and writes SCHED_HIGH again. A host that waits for STATUS bit 4 to
-  clear before each commit is never refused.
+- A refused commit changes nothing but the count, and SCHED_HIGH reads back the written value. SCHED_ADDR keeps
+  its value, so the host sees the refusal by reading SCHED_ADDR (or ERRORS bits 23:16) and writes SCHED_HIGH again.
+  A host that waits for STATUS bit 4 to clear before each commit is never refused.
 - A ring access during a core reset completes once the core leaves reset, because the handshake is repeated from the
   start. Schedule commits are idempotent, so a repeated one is harmless. Only one commit can wait, so the next is
   refused until the core is out of reset. Snapshots read during a core reset hold the values from before it.
@@ -333,8 +340,8 @@ working.
      - Ring domain
    * - ``core_rst_n`` low
      - Every core register is reset. The block in flight and any buffered input are lost. ``llr_ready`` and
-       ``dec_valid`` are 0 from the first edge at which the synchronized reset is seen until it ends. Counters and
-       ERRORS bits 15:0 are cleared.
+       ``dec_valid`` are 0 after the first edge at which the synchronized reset is seen (a transfer at that edge
+       belongs to the aborted block) until the reset ends. Counters and ERRORS bits 15:0 are cleared.
      - Runs on. Reads return the last snapshot. One commit waits and later ones are refused.
    * - ``core_rst_n`` released
      - ``llr_ready`` is 0 in the first cycle after the synchronized reset ends, so a descriptor offered then is
@@ -360,7 +367,8 @@ Cycle count
 -----------
 
 For a block that enters an idle decoder, with ``llr_valid`` high in every cycle and ``dec_ready`` high, the number
-of ``core_clk`` cycles from the descriptor's transfer to the transfer of the last output beat is fixed by the code
-and given by the model's cycle function. The block is built with four PEs per path, and the (1,024, 512) code of
-the workload run takes 2,997 cycles, against a limit of about 3,600. A build with eight PEs per path takes 2,301
-cycles against 2,800.
+of ``core_clk`` cycles from the descriptor's transfer to the transfer of the last output beat is fixed by the code,
+does not depend on the LLRs and is given by the model's cycle function. The block is built with four PEs per path,
+and the (1,024, 512) code of the workload run takes 2,997 cycles, against a limit of about 3,600. A build with
+eight PEs per path takes 2,301 cycles against 2,800. Every other (1,024, K) code that the schedule compiler builds,
+with any CRC type, is within the same limits.

@@ -84,7 +84,7 @@ metric update and a number of fork steps. S is the node size and alpha the slot'
      - codeword 0, metric plus the sum of \|alpha(i)\| over negative alpha(i)
      - none
    * - REP
-     - all 0 with the rate-0 penalty, or all 1 with the sum of \|alpha(i)\| over positive alpha(i)
+     - all 0 (keep) with the rate-0 penalty, or all 1 (change) with the sum of \|alpha(i)\| over positive alpha(i)
      - 1
    * - rate-1
      - h(alpha), then each fork step keeps or flips the next least reliable bit, adding its magnitude for a flip
@@ -307,8 +307,9 @@ Cycle budget
 ------------
 
 The figure is the number of core cycles from the descriptor's transfer to the last output beat's transfer, for a
-block that enters an idle decoder with the input at full rate and the output always ready. The model's cycle
-function gives it for every code, from the rules below, and the testbench holds every such block to it.
+block that enters an idle decoder with the input at full rate and the output always ready. It is fixed by the code
+and does not depend on the LLRs. The rules below show where the cycles go, the model's cycle function gives the
+exact count for every code, and the testbench holds every such block to it.
 
 - The input unit writes each beat one cycle after its transfer, and the core sees a new block two cycles after the
   descriptor.
@@ -357,10 +358,12 @@ measures 2,301 cycles at P = 8 and 2,997 at P = 4, equal to the model:
      - 3,600
 
 The limit is 4,400 less 200 cycles for each PE of a path, so the margin is 499 cycles at P = 8 and 603 at P = 4.
-It covers the schedule compiler's choices for other (1,024, K) codes. At P = 4 the root step is bound by the PEs
-rather than by the input, and together with the stage-9 and stage-8 f steps after it this gives the 112 extra
-cycles before the first node. The small-block decoder takes 16 x 2^max(0, K - 6) + 12 cycles from its start, plus 7
-for the input and the output registers, so a (32, 11) block takes 531 cycles.
+It covers every other (1,024, K) code that the schedule compiler builds, with any CRC type. The longest of them
+(K = 564) takes 2,446 cycles at P = 8 and 3,182 at P = 4, and the model's test checks every K at both values.
+At P = 4 the root step is bound by the PEs rather than by the input, and together with the stage-9 and stage-8 f
+steps after it this gives the 112 extra cycles before the first node. The small-block decoder takes
+16 x 2^max(0, K - 6) + 12 cycles from its start, plus 7 for the input and the output registers, so a (32, 11) block
+takes 531 cycles.
 
 P is a package parameter. The flow builds P = 4, and the bench passes at both values: ``make bench-p8`` runs
 every bench run with ``PDEC_PE_COUNT`` set to 8 against the model's P = 8 cycle counts.

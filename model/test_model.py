@@ -789,6 +789,27 @@ def test_polar_cycles_p4():
     assert [model.step_gap("f", 6, 10, pe_count) for pe_count in (4, 8)] == [2, 3]
 
 
+def test_cycle_limit_1024():
+    # every K and CRC type that the compiler takes, against 4,400 less 200 cycles per PE
+    longest = {4: (0, 0), 8: (0, 0)}
+    codes = 0
+    for crc_type in (CRC_NONE, CRC_6, CRC_11):
+        for info_bits in range(1, 1025):
+            try:
+                code = schedule.PolarCode(1024, info_bits, crc_type)
+            except ValueError:
+                continue
+            nodes = model.read_schedule(dict(enumerate(code.entries())), 0, 10, info_bits)
+            codes += 1
+            for pe_count in longest:
+                total = model.polar_timing(nodes, 10, info_bits, pe_count).total
+                assert total <= 4400 - 200 * pe_count, (info_bits, crc_type, pe_count, total)
+                longest[pe_count] = max(longest[pe_count], (total, info_bits))
+    assert codes == 1024 + 1018 + 1013, codes
+    for pe_count, (total, info_bits) in longest.items():
+        print(f"     (1024, K) at P = {pe_count}: longest {total} cycles, K = {info_bits}")
+
+
 def schedule_nodes(run):
     return [schedule.unpack_entry(schedule.pack_entry(kind, stage, position, index == len(run) - 1, 0))
             for index, (kind, stage, position) in enumerate(run)]
