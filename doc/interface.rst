@@ -345,8 +345,8 @@ working.
      - Runs on. Reads return the last snapshot. One commit waits and later ones are refused.
    * - ``core_rst_n`` released
      - ``llr_ready`` is 0 in the first cycle after the synchronized reset ends, so a descriptor offered then is
-       held, and it rises in the second cycle. The held descriptor is then transferred and decoded. The node
-       schedule memory is not cleared.
+       held, and it rises in the second cycle when CTRL.enable is 1. The held descriptor is then transferred and
+       decoded. The node schedule memory is not cleared.
      - A waiting commit completes.
    * - ``ring_rst_n`` low
      - Decoding and both streams run on. CTRL.enable returns to 1.
@@ -369,6 +369,6 @@ Cycle count
 For a block that enters an idle decoder, with ``llr_valid`` high in every cycle and ``dec_ready`` high, the number
 of ``core_clk`` cycles from the descriptor's transfer to the transfer of the last output beat is fixed by the code,
 does not depend on the LLRs and is given by the model's cycle function. The block is built with four PEs per path,
-and the (1,024, 512) code of the workload run takes 2,997 cycles, against a limit of about 3,600. A build with
-eight PEs per path takes 2,301 cycles against 2,800. Every other (1,024, K) code that the schedule compiler builds,
+and the (1,024, 512) code of the workload run takes 3,002 cycles, against a limit of about 3,600. A build with
+eight PEs per path takes 2,306 cycles against 2,800. Every other (1,024, K) code that the schedule compiler builds,
 with any CRC type, is within the same limits.

@@ -332,11 +332,12 @@ exact count for every code, and the testbench holds every such block to it.
 - From its last word a node is done after 1 or 2 cycles (rate-0), 4 or 7 (REP), 3 + 2T (rate-1) or 5 + 2T (SPC),
   with T fork steps of 2 cycles. A node with PC leaves adds one cycle per leaf for the PC check.
 - The descent to the next node starts in the cycle in which the previous node is done.
-- After the last node the final choice takes 4 cycles, the trace-back one cycle per trace entry and one per group of
-  16 forks, and the output walk one cycle per node or per stored word of a rate-1 or SPC node.
+- After the last node the final choice takes 4 cycles and the trace-back one cycle per trace entry and one per group
+  of 16 forks. The output walk takes one cycle per stretch of a word between forking nodes' first leaves, one to
+  pass over the unmarked words of a row, and one ahead of every 16th forking node.
 
 For the (1,024, 512) code with CRC11 (87 nodes, 73 of them forking, 261 fork steps) the bench run ``workload``
-measures 2,301 cycles at P = 8 and 2,997 at P = 4, equal to the model:
+measures 2,306 cycles at P = 8 and 3,002 at P = 4, equal to the model:
 
 .. list-table::
    :header-rows: 1
@@ -354,18 +355,18 @@ measures 2,301 cycles at P = 8 and 2,997 at P = 4, equal to the model:
      - 874
      - 874
    * - Final choice, trace-back and output
-     - 179
-     - 179
+     - 184
+     - 184
    * - Total
-     - 2,301
-     - 2,997
+     - 2,306
+     - 3,002
    * - Limit
      - 2,800
      - 3,600
 
-The limit is 4,400 less 200 cycles for each PE of a path, so the margin is 499 cycles at P = 8 and 603 at P = 4.
+The limit is 4,400 less 200 cycles for each PE of a path, so the margin is 494 cycles at P = 8 and 598 at P = 4.
 It covers every other (1,024, K) code that the schedule compiler builds, with any CRC type. The longest of them
-(K = 564) takes 2,446 cycles at P = 8 and 3,182 at P = 4, and the model's test checks every K at both values.
+(K = 564) takes 2,445 cycles at P = 8 and 3,181 at P = 4, and the model's test checks every K at both values.
 At P = 4 the root step is bound by the PEs rather than by the input, and together with the stage-9 and stage-8 f
 steps after it this gives the 112 extra cycles before the first node. The small-block decoder takes
 16 x 2^max(0, K - 6) + 12 cycles from its start, plus 7 for the input and the output registers, so a (32, 11) block
@@ -437,7 +438,7 @@ of commit 26ec2f3 at the 1,176 ps clock. The RTL is the same apart from the pack
      -
 
 At P = 4 the array has half the PEs and half the input registers, and a crossbar lane carries half a bank word, so
-the block is 9,835 cells smaller. The (1,024, 512) block takes 2,997 cycles, which gives 3,797 against the goal of
+the block is 9,835 cells smaller. The (1,024, 512) block takes 3,002 cycles, which gives 3,802 against the goal of
 4,400 for block cycles plus 200 per PE. P = 4 comes nearer the planned size and keeps the cycle goal, so P is 4.
 P = 8 stays buildable, and ``make bench-p8`` runs its bench.
 
