@@ -363,6 +363,7 @@ module pdec_core
   pdec_out_phase out_phase (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .block_start(list_block_start),
     .map_write(map_write),
     .map_fork(map_fork),

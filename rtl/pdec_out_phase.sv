@@ -4,6 +4,7 @@ module pdec_out_phase
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // leaf maps, written from the decoder's read of each entry
   input  logic block_start,
@@ -69,19 +70,41 @@ module pdec_out_phase
   // LEAF MAPS
   // The decoder reads each schedule entry once, and a ring commit may change the entry after that read. The walk
   // therefore never reads the schedule's code area. It works from two maps written at the decoder's read: the
-  // leaves that carry output bits, and the first leaf of every forking node.
+  // leaves that carry output bits, and the first leaf of every forking node. Every row of 32 leaves has a clock gate
+  // of its own in each map, open for the cycle in which the row is written or cleared, so a map flop needs no load
+  // multiplexer.
   logic [31:0][31:0] info_map;
   logic [31:0][31:0] fork_map;
+  logic map_clear;
+  logic [31:0] fork_bit;
 
-  always_ff @(posedge clk) begin
-    if (rst || block_start) begin
-      info_map <= '0;
-      fork_map <= '0;
-    end else if (map_write) begin
-      info_map[map_info_row] <= info_map[map_info_row] | map_info_bits;
-      if (map_fork) begin
-        fork_map[map_fork_position[9:5]][map_fork_position[4:0]] <= 1'b1;
-      end
+  assign map_clear = rst | block_start;
+  assign fork_bit = 32'd1 << map_fork_position[4:0];
+
+  for (genvar row = 0; row < 32; row++) begin : g_row
+    logic info_clk;
+    logic fork_clk;
+
+    pdec_clock_gate info_gate (
+      .clk(clk),
+      .enable(map_clear | (map_write & (map_info_row == 5'(row)))),
+      .scan_en(scan_en),
+      .gated_clk(info_clk)
+    );
+
+    pdec_clock_gate fork_gate (
+      .clk(clk),
+      .enable(map_clear | (map_write & map_fork & (map_fork_position[9:5] == 5'(row)))),
+      .scan_en(scan_en),
+      .gated_clk(fork_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      info_map[row] <= (info_map[row] | map_info_bits) & ~{32{map_clear}};
+    end
+
+    always_ff @(posedge fork_clk) begin
+      fork_map[row] <= (fork_map[row] | fork_bit) & ~{32{map_clear}};
     end
   end
 
