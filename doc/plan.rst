@@ -515,8 +515,10 @@ they pass the same edges as they would behind the root gate.
 
 Behind the root gate, the storage of the eight least-reliable searches has four gates of its own, one for each
 word position of a node. A gate opens for the cycle in which the list unit takes that word, and its 640 flops (the
-word's magnitudes and ranks in all eight searches) load the word without a multiplexer. The scan enable forces
-every gate open in the shift mode.
+word's magnitudes and ranks in all eight searches) load the word without a multiplexer. The output walk's two
+leaf maps have a gate for every row of 32 leaves, 64 in all, open during reset, when a block starts and in the
+cycle in which the decoder's read of an entry writes that row. The scan enable forces every gate open in the shift
+mode.
 
 The macros need 50 ps of hold at every corner, so they are clocked ahead of the registers rather than with them.
 The SRAM gates leave the clock nets while the register tree is built, and each gets a buffer to drive its macro
