@@ -262,12 +262,14 @@ maps are read from the last fork down, one a cycle, and the winner's slot at eve
 written back in groups of 16.
 
 The output walk does not read the schedule's code area, because a ring commit may change an entry after the
-decoder has read it. As the decoder reads each entry, it marks two leaf maps of 1,024 bits in flops: the leaves
-that carry output bits (neither frozen nor PC) and the first leaf of every forking node. The walk goes through the
-maps in leaf order, one stretch of a decoded-bit word a cycle, where a stretch ends at the next forking node's first
-leaf. It takes the winner's byte of that word, keeps the marked output leaves and packs them into 32-bit beats
-after the header. A word without a marked leaf is passed over together with the rest of its row of 32 leaves, and
-the slots of each group of 16 forks are read from the trace area ahead of the group's first fork.
+decoder has read it. As the decoder reads the entries, it gathers their marks a row of 32 leaves at a time and
+writes each row whole into two leaf maps of 1,024 bits in flops: the leaves that carry output bits (neither frozen
+nor PC) and the first leaf of every forking node. The walk goes through the maps in leaf order, one stretch of a
+decoded-bit word a cycle, where a stretch ends at the next forking node's first leaf. It takes the winner's byte of
+that word, keeps the marked output leaves and packs them into 32-bit beats after the header. A word without a
+marked leaf is passed over together with the rest of its row of 32 leaves, and the slots of each group of 16 forks
+are read from the trace area ahead of the group's first fork. The walk reads only the maps' lowest row, and the
+maps shift down a row when it moves on, so they need no read multiplexer.
 
 Data path at P = 4
 ~~~~~~~~~~~~~~~~~~
@@ -516,8 +518,8 @@ they pass the same edges as they would behind the root gate.
 Behind the root gate, the storage of the eight least-reliable searches has four gates of its own, one for each
 word position of a node. A gate opens for the cycle in which the list unit takes that word, and its 640 flops (the
 word's magnitudes and ranks in all eight searches) load the word without a multiplexer. The output walk's two
-leaf maps have a gate for every row of 32 leaves, 64 in all, open during reset, when a block starts and in the
-cycle in which the decoder's read of an entry writes that row. The scan enable forces every gate open in the shift
+leaf maps have a gate for every row of 32 leaves, 32 in all, open during reset, when a block starts, in the cycle
+in which a row is written and when the walk shifts the maps. The scan enable forces every gate open in the shift
 mode.
 
 The macros need 50 ps of hold at every corner, so they are clocked ahead of the registers rather than with them.

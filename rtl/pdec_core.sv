@@ -98,10 +98,9 @@ module pdec_core
   logic out_sched_error;
   logic out_done;
   logic map_write;
-  logic map_fork;
-  logic [9:0] map_fork_position;
-  logic [4:0] map_info_row;
-  logic [31:0] map_info_bits;
+  logic [4:0] map_row;
+  logic [31:0] map_info;
+  logic [31:0] map_fork;
   logic [10:0] block_info_bits;
   logic [15:0] block_tag;
 
@@ -147,10 +146,9 @@ module pdec_core
     .out_sched_error(out_sched_error),
     .out_done(out_done),
     .map_write(map_write),
+    .map_row(map_row),
+    .map_info(map_info),
     .map_fork(map_fork),
-    .map_fork_position(map_fork_position),
-    .map_info_row(map_info_row),
-    .map_info_bits(map_info_bits),
     .block_info_bits(block_info_bits),
     .block_tag(block_tag),
     .hold(hold),
@@ -366,10 +364,9 @@ module pdec_core
     .scan_en(scan_en),
     .block_start(list_block_start),
     .map_write(map_write),
+    .map_row(map_row),
+    .map_info(map_info),
     .map_fork(map_fork),
-    .map_fork_position(map_fork_position),
-    .map_info_row(map_info_row),
-    .map_info_bits(map_info_bits),
     .start(out_start),
     .info_bits(block_info_bits),
     .tag(block_tag),

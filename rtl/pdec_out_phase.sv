@@ -9,10 +9,9 @@ module pdec_out_phase
   // leaf maps, written from the decoder's read of each entry
   input  logic block_start,
   input  logic map_write,
-  input  logic map_fork,
-  input  logic [9:0] map_fork_position,
-  input  logic [4:0] map_info_row,
-  input  logic [31:0] map_info_bits,
+  input  logic [4:0] map_row,
+  input  logic [31:0] map_info,
+  input  logic [31:0] map_fork,
 
   input  logic start,
   input  logic [10:0] info_bits,
@@ -69,42 +68,44 @@ module pdec_out_phase
 
   // LEAF MAPS
   // The decoder reads each schedule entry once, and a ring commit may change the entry after that read. The walk
-  // therefore never reads the schedule's code area. It works from two maps written at the decoder's read: the
-  // leaves that carry output bits, and the first leaf of every forking node. Every row of 32 leaves has a clock gate
-  // of its own in each map, open for the cycle in which the row is written or cleared, so a map flop needs no load
-  // multiplexer.
+  // therefore never reads the schedule's code area. It works from two maps written at the decoder's read, a row of
+  // 32 leaves at a time: the leaves that carry output bits, and the first leaf of every forking node. The walk
+  // reads row 0 only, and moving on to the next row shifts both maps down by a row. Every row has a clock gate of
+  // its own, open for a write, a shift or the clear at the block start, so a map flop needs only the shift select.
   logic [31:0][31:0] info_map;
   logic [31:0][31:0] fork_map;
   logic map_clear;
-  logic [31:0] fork_bit;
+  logic shift;
+  logic [31:0] info_in;
+  logic [31:0] fork_in;
 
   assign map_clear = rst | block_start;
-  assign fork_bit = 32'd1 << map_fork_position[4:0];
+  assign info_in = map_clear ? '0 : map_info;
+  assign fork_in = map_clear ? '0 : map_fork;
 
   for (genvar row = 0; row < 32; row++) begin : g_row
-    logic info_clk;
-    logic fork_clk;
+    logic row_clk;
+    logic [31:0] info_above;
+    logic [31:0] fork_above;
 
-    pdec_clock_gate info_gate (
-      .clk(clk),
-      .enable(map_clear | (map_write & (map_info_row == 5'(row)))),
-      .scan_en(scan_en),
-      .gated_clk(info_clk)
-    );
-
-    pdec_clock_gate fork_gate (
-      .clk(clk),
-      .enable(map_clear | (map_write & map_fork & (map_fork_position[9:5] == 5'(row)))),
-      .scan_en(scan_en),
-      .gated_clk(fork_clk)
-    );
-
-    always_ff @(posedge info_clk) begin
-      info_map[row] <= (info_map[row] | map_info_bits) & ~{32{map_clear}};
+    if (row == 31) begin : g_top
+      assign info_above = '0;
+      assign fork_above = '0;
+    end else begin : g_below
+      assign info_above = info_map[row + 1];
+      assign fork_above = fork_map[row + 1];
     end
 
-    always_ff @(posedge fork_clk) begin
-      fork_map[row] <= (fork_map[row] | fork_bit) & ~{32{map_clear}};
+    pdec_clock_gate row_gate (
+      .clk(clk),
+      .enable(map_clear | shift | (map_write & (map_row == 5'(row)))),
+      .scan_en(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      info_map[row] <= shift ? info_above : info_in;
+      fork_map[row] <= shift ? fork_above : fork_in;
     end
   end
 
@@ -116,7 +117,8 @@ module pdec_out_phase
   // group's slots from the trace area, which costs a cycle.
   logic walking;
   logic group_read;
-  logic [6:0] word_address;
+  logic [1:0] word_address;                           // word of row 0
+  logic [4:0] rows_passed;
   logic [2:0] offset;
   logic [7:0] fork_index;
   logic [47:0] slot_group;
@@ -131,7 +133,8 @@ module pdec_out_phase
   logic [2:0] next_offset;
   logic [3:0] row_words;
   logic [3:0] later_words;
-  logic [6:0] next_word;
+  logic [1:0] next_word;
+  logic next_row;
   logic current_empty;
   logic fork_here;
   logic needs_group;
@@ -142,10 +145,10 @@ module pdec_out_phase
   logic pack_valid;
   logic ending;
 
-  assign info_row = info_map[word_address[6:2]];
-  assign fork_row = fork_map[word_address[6:2]];
-  assign info_word = info_row[8 * word_address[1:0] +: 8];
-  assign fork_word = fork_row[8 * word_address[1:0] +: 8];
+  assign info_row = info_map[0];
+  assign fork_row = fork_map[0];
+  assign info_word = info_row[8 * word_address +: 8];
+  assign fork_word = fork_row[8 * word_address +: 8];
   assign rest = 8'hFF << offset;
   assign current_empty = ((info_word | fork_word) & rest) == 8'd0;
   assign fork_here = fork_word[offset];
@@ -167,11 +170,13 @@ module pdec_out_phase
     for (int k = 0; k < 4; k++) begin
       row_words[k] = (info_row[8 * k +: 8] | fork_row[8 * k +: 8]) != 8'd0;
     end
-    later_words = row_words & (4'b1110 << word_address[1:0]);
-    next_word = {word_address[6:2] + 5'd1, 2'd0};
+    later_words = row_words & (4'b1110 << word_address);
+    next_word = '0;
+    next_row = 1'b1;
     for (int k = 3; k > 0; k--) begin
       if (later_words[k]) begin
-        next_word = {word_address[6:2], 2'(k)};
+        next_word = 2'(k);
+        next_row = 1'b0;
       end
     end
   end
@@ -180,6 +185,7 @@ module pdec_out_phase
   assign needs_group = fork_here && fork_index[3:0] == 4'd0 && !group_read;
   assign advance = walking && !current_empty && !needs_group && !stall;
   assign move = walking && !stall && (current_empty || (advance && word_end));
+  assign shift = move && next_row && !map_clear;
 
   always_comb begin
     if (fork_here && group_read) begin
@@ -199,6 +205,7 @@ module pdec_out_phase
       walking <= !sched_error;
       group_read <= 1'b0;
       word_address <= '0;
+      rows_passed <= '0;
       offset <= '0;
       fork_index <= '0;
     end else if (!stall) begin
@@ -217,8 +224,11 @@ module pdec_out_phase
       if (move) begin
         offset <= '0;
         word_address <= next_word;
-        if (next_word == 7'd0) begin
-          walking <= 1'b0;
+        if (next_row) begin
+          rows_passed <= rows_passed + 5'd1;
+          if (rows_passed == 5'd31) begin
+            walking <= 1'b0;
+          end
         end
       end
 
@@ -237,7 +247,7 @@ module pdec_out_phase
 
   assign word_mask = info_word & segment;
   assign bit_read = advance && word_mask != 8'd0;
-  assign bit_address = word_address;
+  assign bit_address = {rows_passed, word_address};
 
   // PACKING
   // Selected bits are compacted to the low end and appended to the bits waiting for the next beat.

@@ -42,11 +42,10 @@ module pdec_sched_ctrl
   input  logic out_done,
   output logic [10:0] block_info_bits,
   output logic [15:0] block_tag,
-  output logic map_write,                              // leaf maps of the output walk
-  output logic map_fork,
-  output logic [9:0] map_fork_position,
-  output logic [4:0] map_info_row,
-  output logic [31:0] map_info_bits,
+  output logic map_write,                              // a row of the output walk's leaf maps
+  output logic [4:0] map_row,
+  output logic [31:0] map_info,
+  output logic [31:0] map_fork,
 
   // pipeline control
   output logic hold,
@@ -339,25 +338,68 @@ module pdec_sched_ctrl
   end
 
   // LEAF MAPS
-  // Each entry read marks its output leaves and, for a forking node, its first leaf. A node of up to 32 leaves
-  // lies inside one row of 32. A REP node above that carries only its last leaf, which no PC bit reaches.
+  // Each entry read marks its output leaves and, for a forking node, its first leaf. Entries come in leaf order, so
+  // the marks of one row of 32 leaves gather here and the row is written whole once the next row begins. A node of
+  // up to 32 leaves lies inside one row. A REP node above that carries only its last leaf, which no PC bit reaches,
+  // and its first and last rows go out in consecutive cycles. Rows that no mark reaches keep the block start's zeros.
   logic [10:0] raw_last_leaf;
+  logic raw_small;
+  logic [31:0] raw_output_marks;
+  logic [31:0] raw_fork_marks;
+  logic row_valid;
+  logic [4:0] row_index;
+  logic [31:0] row_info;
+  logic [31:0] row_fork;
+  logic last_row_pending;
+  logic [4:0] last_row_index;
+  logic rows_ending;
 
   assign raw_last_leaf = raw_end - 11'd1;
+  assign raw_small = raw_entry.stage <= 4'd5;
+  assign raw_output_marks = raw_small ? (raw_info_offsets & ~raw_entry.pc_mask) << raw_entry.position[4:0] : '0;
+  assign raw_fork_marks = raw_forking ? 32'd1 << raw_entry.position[4:0] : '0;
 
   always_ff @(posedge clk) begin
     if (rst || blk_start) begin
       map_write <= 1'b0;
+      row_valid <= 1'b0;
+      last_row_pending <= 1'b0;
+      rows_ending <= 1'b0;
     end else begin
-      map_write <= raw_valid;
-      map_fork <= raw_forking;
-      map_fork_position <= raw_entry.position;
-      if (raw_entry.node_type == NODE_REP && raw_entry.stage > 4'd5) begin
-        map_info_row <= raw_last_leaf[9:5];
-        map_info_bits <= 32'h8000_0000;
-      end else begin
-        map_info_row <= raw_entry.position[9:5];
-        map_info_bits <= (raw_info_offsets & ~raw_entry.pc_mask) << raw_entry.position[4:0];
+      map_write <= 1'b0;
+      if (raw_valid) begin
+        rows_ending <= raw_entry.last;
+        if (raw_small && raw_entry.position[4:0] != 5'd0) begin
+          row_info <= row_info | raw_output_marks;
+          row_fork <= row_fork | raw_fork_marks;
+        end else begin
+          map_write <= row_valid;
+          map_row <= row_index;
+          map_info <= row_info;
+          map_fork <= row_fork;
+          row_valid <= 1'b1;
+          row_index <= raw_entry.position[9:5];
+          row_info <= raw_output_marks;
+          row_fork <= raw_fork_marks;
+          last_row_pending <= !raw_small && raw_entry.node_type == NODE_REP;
+          last_row_index <= raw_last_leaf[9:5];
+        end
+      end else if (last_row_pending) begin
+        map_write <= 1'b1;
+        map_row <= row_index;
+        map_info <= row_info;
+        map_fork <= row_fork;
+        row_index <= last_row_index;
+        row_info <= 32'h8000_0000;
+        row_fork <= '0;
+        last_row_pending <= 1'b0;
+      end else if (rows_ending) begin
+        map_write <= row_valid;
+        map_row <= row_index;
+        map_info <= row_info;
+        map_fork <= row_fork;
+        row_valid <= 1'b0;
+        rows_ending <= 1'b0;
       end
     end
   end
