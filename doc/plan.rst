@@ -519,7 +519,9 @@ Behind the root gate, the storage of the eight least-reliable searches has four 
 word position of a node. A gate opens for the cycle in which the list unit takes that word, and its 640 flops (the
 word's magnitudes and ranks in all eight searches) load the word without a multiplexer. The output walk's two
 leaf maps have a gate for every row of 32 leaves, 32 in all, open during reset, when a block starts, in the cycle
-in which a row is written and when the walk shifts the maps. The scan enable forces every gate open in the shift
+in which a row is written and when the walk shifts the maps. Like the memories' gates, they hang on the ungated
+clock and take the root gate's enable as a term, because behind the root gate they would be the deepest branches
+and the tree would delay the ungated registers to match them. The scan enable forces every gate open in the shift
 mode.
 
 The macros need 50 ps of hold at every corner, so they are clocked ahead of the registers rather than with them.

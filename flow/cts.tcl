@@ -470,9 +470,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 timing_figures "func after tree"
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  > $output/tree.setup.paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  > $output/tree.hold.paths.txt
 # A tree that misses by this much needs a look before hours of repair.
 if {[sta::worst_slack -max -corner slow] < -300.0 || [sta::worst_slack -min -corner slow] < -200.0} {
-  error "cts: slack after the tree is out of range, see $output/timing.txt"
+  error "cts: slack after the tree is out of range, see $output/timing.txt and tree.*.paths.txt"
 }
 
 repair_timing -setup -repair_tns 100

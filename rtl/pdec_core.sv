@@ -360,6 +360,8 @@ module pdec_core
   // OUTPUT PHASE
   pdec_out_phase out_phase (
     .clk(clk),
+    .ram_clk(ram_clk),
+    .ram_clock_enable(ram_clock_enable),
     .rst(rst),
     .scan_en(scan_en),
     .block_start(list_block_start),

@@ -3,6 +3,8 @@ module pdec_out_phase
   import pdec_pkg::*;
 (
   input  logic clk,
+  input  logic ram_clk,                  // ungated core clock for the leaf maps' row gates
+  input  logic ram_clock_enable,
   input  logic rst,
   input  logic scan_en,
 
@@ -69,13 +71,19 @@ module pdec_out_phase
   // LEAF MAPS
   // The decoder reads each schedule entry once, and a ring commit may change the entry after that read. The walk
   // therefore never reads the schedule's code area. It works from two maps written at the decoder's read, a row of
-  // 32 leaves at a time: the leaves that carry output bits, and the first leaf of every forking node. The walk
-  // reads row 0 only, and moving on to the next row shifts both maps down by a row. Every row has a clock gate of
-  // its own, open for a write, a shift or the clear at the block start, so a map flop needs only the shift select.
+  // 32 leaves at a time: the leaves that carry output bits, and the first leaf of every forking node. Every row has
+  // a clock gate of its own, open for a write, a shift or the clear at the block start, so a map flop needs only the
+  // shift select. The gates hang on the ungated clock with the root gate's enable as a term, as the memories' gates
+  // do. Behind the root gate they would be the deepest branches of the tree, and the tree builder would delay the
+  // ungated registers to balance them.
+  //
+  // The walk reads the lowest row. When it moves on to the next row, both maps shift down by a row in the following
+  // cycle, and the walk reads row 1 in that cycle. The gates' enable then comes straight from a register, because a
+  // gate's enable has to arrive a tree's insertion delay ahead of the flops' clock.
   logic [31:0][31:0] info_map;
   logic [31:0][31:0] fork_map;
   logic map_clear;
-  logic shift;
+  logic shift;                                         // registered, the cycle after the walk leaves a row
   logic [31:0] info_in;
   logic [31:0] fork_in;
 
@@ -97,8 +105,8 @@ module pdec_out_phase
     end
 
     pdec_clock_gate row_gate (
-      .clk(clk),
-      .enable(map_clear | shift | (map_write & (map_row == 5'(row)))),
+      .clk(ram_clk),
+      .enable((map_clear | shift | (map_write & (map_row == 5'(row)))) & ram_clock_enable),
       .scan_en(scan_en),
       .gated_clk(row_clk)
     );
@@ -145,8 +153,8 @@ module pdec_out_phase
   logic pack_valid;
   logic ending;
 
-  assign info_row = info_map[0];
-  assign fork_row = fork_map[0];
+  assign info_row = shift ? info_map[1] : info_map[0];
+  assign fork_row = shift ? fork_map[1] : fork_map[0];
   assign info_word = info_row[8 * word_address +: 8];
   assign fork_word = fork_row[8 * word_address +: 8];
   assign rest = 8'hFF << offset;
@@ -185,7 +193,6 @@ module pdec_out_phase
   assign needs_group = fork_here && fork_index[3:0] == 4'd0 && !group_read;
   assign advance = walking && !current_empty && !needs_group && !stall;
   assign move = walking && !stall && (current_empty || (advance && word_end));
-  assign shift = move && next_row && !map_clear;
 
   always_comb begin
     if (fork_here && group_read) begin
@@ -194,6 +201,14 @@ module pdec_out_phase
       read_slot = slot_group[3 * fork_index[3:0] +: 3];
     end else begin
       read_slot = node_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_clear) begin
+      shift <= 1'b0;
+    end else begin
+      shift <= move && next_row;
     end
   end
 
