@@ -178,3 +178,13 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - 0 (router), 0 (sign-off deck)
      - 15,656
      - 120,574
+   * - `release-1.2 <release-1.2.rst>`_
+     - b9fa6d3
+     - final: routed, ECO round, filled, GDS, full sign-off run (SIGNOFF PASS), own checks, hand-off views
+     - +5.07 (sign-off), +5.1 (own extraction)
+     - 0
+     - +27.1 at SS, +5.90 at FF
+     - 0
+     - 0 (router), 0 (sign-off deck)
+     - 15,656
+     - 120,578
