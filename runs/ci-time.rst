@@ -113,3 +113,10 @@ the machine, which replaced the one of the earlier runs. This was not measured f
 The flow is the longest branch, and it alone takes 23 to 29 minutes, so the 20-minute aim is still missed by
 three to nine. Global placement and synthesis are two thirds of it. One timing-driven pass in place of two halves global
 placement again but left 20 slew misses after placement (global-place-routability), so it was not taken.
+
+A fourth run, ``bash .ci/run`` under ``env -i`` in a fresh clone of commit 7e836ee on the machine of release 1.2,
+exited 0 after 802 s (13.4 minutes), with synthesis 150 s, floorplan to power grid 141 s, global placement 391 s,
+the new hazard bench 80 s, bench and coverage 67 s, then mutants 442 s. Two layout runs (release-1.2 and
+release-1.3) ran beside it, so the machine was loaded. This machine runs the flow about twice as fast as the one
+of the third run, and that, not a change of the flow, brings CI within its 20-minute aim. On a machine like the
+earlier ones CI would still take over 20 minutes.
