@@ -10,24 +10,37 @@ set block [ord::get_db_block]
 
 # SIZE
 # The core holds the synthesized cells and the macros at 47% utilization. Core and die are both 3 wide to
-# 2 high, so the margin for the pins is half as wide again at the sides as at the top and bottom.
-set utilization 0.47
+# 2 high, so the margin for the pins is half as wide again at the sides as at the top and bottom. Where 47% would
+# make the die larger than the specification's die area goal, the utilization rises in steps of 0.05% until the
+# die fits, and the stage stops if that takes it past 48%, the top of the floorplan check's band.
+set die_goal 47100.0
+set utilization_limit 0.48
 set aspect 1.5
 set site_width 0.054
 set row_height 0.27
-lassign [cell_summary] cell_count cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set margin_x [expr {60 * $site_width}]
+lassign [cell_summary] cell_count cell_area macro_area
+set utilization 0.47
+while 1 {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+  set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  if {$die_width * $die_height <= $die_goal} {
+    break
+  }
+  set utilization [expr {$utilization + 0.0005}]
+  if {$utilization > $utilization_limit} {
+    error "floorplan: the die exceeds [format %.0f $die_goal] um2 even at [expr {100 * $utilization_limit}]% utilization"
+  }
+}
 
 set core_left $margin_x
 set core_bottom $margin_y
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $margin_x}]
-set die_height [expr {$core_top + $margin_y}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -38,7 +51,7 @@ set sizing [open $output/sizing.txt w]
 puts $sizing [format "synthesized cells     %d" $cell_count]
 puts $sizing [format "cell area             %.1f um2" $cell_area]
 puts $sizing [format "macro area            %.1f um2" $macro_area]
-puts $sizing [format "target utilization    %.0f %%" [expr {100 * $utilization}]]
+puts $sizing [format "target utilization    %.2f %%" [expr {100 * $utilization}]]
 puts $sizing [format "core                  %.3f x %.3f um" $core_width $core_height]
 puts $sizing [format "die                   %.3f x %.3f um" $die_width $die_height]
 puts $sizing [format "utilization           %.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
