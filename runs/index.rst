@@ -188,3 +188,13 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - 0 (router), 0 (sign-off deck)
      - 15,656
      - 120,578
+   * - `release-1.3 <release-1.3.rst>`_
+     - 7e836ee
+     - final: routed, ECO round, filled, GDS, full sign-off run (SIGNOFF FAIL on the die area goal alone), own checks, hand-off views
+     - +14.25 (sign-off), +14.3 (own extraction)
+     - 0
+     - +26.1 at SS, +6.03 at FF
+     - 0
+     - 0 (router), 0 (sign-off deck)
+     - 17,108
+     - 128,796
