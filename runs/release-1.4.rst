@@ -18,4 +18,4 @@ The floorplan stage sized the block as intended::
 
 The die is 47,057 um2 against the goal of 47,100 um2 (47,633 um2 in release 1.3).
 
-RESULT14
+The run had not ended when this record was last written. No result of it beyond the floorplan is claimed here.
