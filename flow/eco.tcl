@@ -226,6 +226,7 @@ set repaired_nets 0
 set moved_buffers 0
 set far_cells 0
 set edge_count 0
+set access_retries 0
 set route_seconds 0
 set route_violations 0
 if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
@@ -383,9 +384,50 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
   }
   set edge_count [dict size $edge_nets]
 
+  # A pin that the router finds without an access point (DRT-1231) on a net whose wires the check above missed
+  # stops the route (release 1.4: a write address pin of a stage store macro). The net on that pin loses its
+  # wire and the route is run again in the same session, up to three times; a fourth stop, or any other error,
+  # fails the stage.
   set route_started [clock seconds]
-  if {[catch {detailed_route -output_drc $output/drc.rpt -verbose 1} message]} {
-    error "eco: detailed route failed: $message"
+  while 1 {
+    # The error that the route returns names only its code; the log line, captured here, names the pin.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $output/drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$access_retries >= 3 || $message ne "DRT-1231" ||
+        ![regexp {Pin (\S+) does not have access point} $route_log - pin]} {
+      error "eco: detailed route failed: $message"
+    }
+    incr access_retries
+    set pin [string map {\\ {}} $pin]
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "eco: detailed route failed on $pin, whose cell is not found: $message"
+    }
+    # The net on the pin loses its wire; where it has none left, so do the other nets of a standard cell.
+    set iterm [$inst findITerm [file tail $pin]]
+    set nets {}
+    if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        lappend nets [$iterm getNet]
+      }
+    }
+    set removed 0
+    foreach net $nets {
+      if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        puts "eco: DRT-1231 on $pin, wire of [$net getName] removed before route attempt [expr {$access_retries + 1}]"
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    if {$removed == 0} {
+      error "eco: detailed route failed on $pin, whose nets hold no wire to remove: $message"
+    }
   }
   set route_seconds [expr {[clock seconds] - $route_started}]
   set route_violations [drt::detailed_route_num_drvs]
@@ -409,6 +451,7 @@ puts $summary [format "nets rerouted       %d" $repaired_nets]
 puts $summary [format "buffers at loads    %d" $moved_buffers]
 puts $summary [format "moved over 5 um     %d" $far_cells]
 puts $summary [format "cut on worker edges %d" $edge_count]
+puts $summary [format "access retries      %d" $access_retries]
 puts $summary [format "route time          %d s" $route_seconds]
 puts $summary [format "drc violations      %d" $route_violations]
 puts $summary [exec cat $output/electrical.txt]
