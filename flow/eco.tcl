@@ -402,13 +402,17 @@ if {$func_worst >= 0.0 && $shift_worst >= 0.0 && $electrical_violations == 0} {
       error "eco: detailed route failed: $message"
     }
     incr access_retries
-    set pin [string map {\\ {}} $pin]
-    set inst [$block findInst [file dirname $pin]]
+    # The log writes the cell's name as the database holds it, brackets escaped; the pin's own name is plain.
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
     if {$inst eq "NULL" || $inst eq ""} {
       error "eco: detailed route failed on $pin, whose cell is not found: $message"
     }
     # The net on the pin loses its wire; where it has none left, so do the other nets of a standard cell.
-    set iterm [$inst findITerm [file tail $pin]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     set nets {}
     if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
       lappend nets [$iterm getNet]
