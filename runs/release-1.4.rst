@@ -1,21 +1,160 @@
 Release 1.4
 ===========
 
-Release 1.4 is the layout of commit 89af8f8: the RTL of release 1.3 with the floorplan's new sizing rule, which
-raises the utilization above 47% only as far as the die area goal needs. The release run is one uninterrupted
-``make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` in a fresh ``git clone`` of 89af8f8, with build/ linked
-to an empty folder, started at 06:18 UTC on an otherwise idle machine.
+Release 1.4 is the layout of the RTL of release 1.3 (the issue-22 mends) with the floorplan's new sizing rule,
+which raises the utilization above 47% only as far as the die area goal needs. It ended **SIGNOFF PASS**::
 
-The floorplan stage sized the block as intended::
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    synthesized cells     124861
-    cell area             15374.6 um2
-    macro area            5945.6 um2
-    target utilization    47.55 %
-    core                  259.200 x 172.800 um
-    die                   265.680 x 177.120 um
-    utilization           47.60 %
+How the run went
+----------------
 
-The die is 47,057 um2 against the goal of 47,100 um2 (47,633 um2 in release 1.3).
+The run is ``make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` in a fresh ``git clone`` of commit
+a22240f (whose flow and RTL are those of 89af8f8), with build/ linked to an empty folder, started at 09:28 UTC
+on an otherwise idle machine. It was not one uninterrupted make:
 
-The run had not ended when this record was last written. No result of it beyond the floorplan is claimed here.
+1. Every stage from synthesis to the detailed route ran once, in that make. The ECO round's own repair went as
+   planned (setup +18.8 ps, FF hold -9.6 ps repaired to +5.3 ps), but its detailed route stopped with::
+
+       [ERROR DRT-1231] Pin core.stage_store.path\[2\].half\[1\].bank.macro/waddr_in[1] does not have access point
+
+   The pin's net is not one that the round changed, and it is not among the ten nets that the stage's
+   worker-edge check found with wires cut at a router square's edge (run record eco-round).
+2. Commit 7ef6639 made the stage run the route again after removing the wire of the net on a pin that DRT-1231
+   names, up to three times. ``git pull`` of it into the same checkout and the same make command reran only the
+   eco stage, since the stage stamps hold the content of their inputs and only flow/eco.tcl had changed. The
+   retry looked the cell up by its unescaped name, did not find it, and failed the stage.
+3. Commit 4df7df6 looks the cell up by its name as the database holds it. The same make command reran the eco
+   stage, and then the final stage, the sign-off run and every own check. The retry removed the wire of
+   ``net22832`` and the second route ended with 0 violations.
+
+A clean make of 4df7df6 stamps the same inputs for every stage up to the route, so it rebuilds this result; that
+clean make was not run. ``make -j3 handoff_damaged`` ran in the same checkout once the final stage had finished.
+
+.. image:: release-1.4-routed.png
+   :width: 600
+
+.. image:: release-1.4-placed.png
+   :width: 600
+
+The routed block, and the placed block with its cells coloured by unit as in the README. The placement matches
+release 1.3's: the output phase (olive) with its leaf maps in the north-east corner.
+
+Stages
+------
+
+Wall times on eight threads (twelve for the detailed route and the ECO round's route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis
+     - 153
+     - 124,872 cells by sign-off's count
+   * - Floorplan, scan, power grid
+     - 112
+     - core 259.20 x 172.80 um, die 265.68 x 177.12 um = 47,057 um2, 47.60% (target 47.55%)
+   * - Global placement
+     - 249
+     - 49.5% utilization
+   * - Placement, stitching
+     - 284
+     - +15.9 ps after placement; nine chains of up to 1,654 flops
+   * - Clock tree
+     - 615
+     - -160.3 ps after the tree, +0.4 ps after repair; hold +23.6 and +10.0 ps; 2,555 hold buffers
+   * - Global route
+     - 905
+     - overflow 0; -140.2 ps before repair, +8.0 ps after; hold +22.5 and +0.9 ps
+   * - Detailed route
+     - 2,102
+     - 0 violations; +18.8 ps setup routed and extracted, FF hold -9.6 ps
+   * - ECO round (third try)
+     - 1,506
+     - 3 buffers at loads, 10 nets rerouted, 10 cut on worker edges, 1 DRT-1231 retry; route 760 s, 0 violations; +18.8 ps setup, +15.3 and +5.3 ps hold
+   * - Final
+     - 254
+     - 129,114 standard cells, 51.5% utilization
+
+The ECO round's timing, from its summary::
+
+    routed func            fast  setup wns    257.1 ps  tns        0.0 ps  hold wns     -9.6 ps  tns       -9.6 ps
+    eco timing repaired    fast  setup wns    256.0 ps  tns        0.0 ps  hold wns      5.3 ps  tns        0.0 ps
+    eco extracted          slow  setup wns     18.8 ps  tns        0.0 ps  hold wns     15.3 ps  tns        0.0 ps
+    eco extracted          fast  setup wns    256.0 ps  tns        0.0 ps  hold wns      5.3 ps  tns        0.0 ps
+
+Sign-off figures
+----------------
+
+From the sign-off run's report (build/signoff/full/report.json) and the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup at SS, func
+     - +14.25 ps
+     - +18.81 ps
+   * - Hold at SS and FF
+     - +26.1 and +6.03 ps
+     - +15.2 and +5.27 ps
+   * - Clock skew, clock slew, port skew
+     - 53.8, 54.8, 14.3 ps
+     - 43.4, 43.5, 20.8 ps
+   * - Synthesized cells, logic cells, registers (sign-off's counts)
+     - 124,872, 113,855, 13,609
+     - 124,872, 113,855, 13,609
+   * - Placed cells, cell area
+     - 130,362, 17,176 um2
+     - 130,680, 17,194 um2
+   * - Die
+     - 267.30 x 178.20 um, 47,633 um2 (goal 47,100)
+     - 265.68 x 177.12 um, 47,057 um2 (goal 47,100)
+   * - Wire length, vias
+     - 1,158,082 um, 1,628,375
+     - 1,152,839 um, 1,628,926
+   * - Power, of which SRAM estimates and clock
+     - 82.6, 53.3, 11.8 mW
+     - 82.4, 53.3, 11.7 mW
+   * - Static IR drop, worst rail
+     - 1.42%
+     - 2.27% (VDD, 15.9 mV at an SRAM clock feed cell on the north edge; VSS 1.52%)
+   * - Idle against busy standard-cell power (own check, TT)
+     - 2.346 against 29.245 mW, 8.0%
+     - 2.331 against 29.112 mW, 8.0%
+   * - Coverage, lines and branches
+     - 99.95%, 99.66%
+     - 99.95%, 99.66%
+   * - Mutants caught, all and in control
+     - 93.3%, 95.0%
+     - 93.3%, 95.0%
+   * - Block cycles, (1,024, 512) at P = 4
+     - 3,002
+     - 3,002
+
+runs/signoff.csv holds this run's recorded figures (``--record``).
+
+Own checks
+----------
+
+Every own check passed on this run's final database: the floorplan, scan, port and SLVT check (22.7% SLVT, nine
+chains of 1,653 or 1,654 flops and one of 382), the scan flush through all nine chains, the reset simulation and
+the idle power check (8.0% against the limit of 15%). ``make -j3 handoff_damaged`` wrote and read back every view
+and saw each of its five damaged copies fail.
+
+Not checked
+-----------
+
+- The run was resumed twice at the eco stage (above); no clean make of 4df7df6 was run.
+- Why the router found no access point on the SRAM's write address pin was not traced. The retry that mended it
+  has run once, on this block.
+- The static IR drop rose from 1.42% to 2.27% on VDD, with its worst point at an SRAM clock feed cell on the
+  north edge; the cause was not looked into. The limit is 2.5%.
+- Hold at SS fell from +26.1 to +15.2 ps; the paths were not compared with release 1.3's.
+- The 2,555 hold buffers of the clock tree stage (2,306 in release 1.3, 1,188 in release 1.2) were not traced.

@@ -5,9 +5,9 @@ baseband SoC. It decodes NR polar blocks of N = 32 to 1,024 by CRC-aided list de
 (32, K) small-block code by maximum-likelihood decoding. It is built as one flat block on ASAP7 cut to seven metal
 layers, at 850 MHz, with four PEs per path (P = 4) and 23 SRAM macros.
 
-<img src="runs/release-1.3-placed.png" width="480" alt="placed PDEC block, cells coloured by unit">
+<img src="runs/release-1.4-placed.png" width="480" alt="placed PDEC block, cells coloured by unit">
 
-The picture is the placed block of the release-1.3 run, with the macros in grey and the cells coloured by the
+The picture is the placed block of the release-1.4 run, with the macros in grey and the cells coloured by the
 unit that they feed: the list unit (red) fills the centre and the east, the f/g PE array (green) the south-west
 and south centre, the stage store (blue) the south centre and partial sums (purple) the south-east, the
 small-block decoder (cyan) the west, schedule control (orange) the north-west centre, the output phase (olive)
@@ -24,24 +24,22 @@ the schedule RAM at the north centre. The routed picture of each full run is in 
 | 1.2, first run | 4da7575 | SIGNOFF FAIL: hold at FF -3.57 ps on four SRAM write ports, 27 passed; the ECO round had lost the SRAM clock branches' parasitics (fixed in efcfa24) | runs/release-1.2-first-run.rst |
 | 1.2 | b9fa6d3 | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | runs/release-1.2.rst |
 | 1.3 | 7e836ee | SIGNOFF FAIL: goals, die 47,633 um2 against 47,100; 27 passed, every timing, physical and function group among them | runs/release-1.3.rst |
-| 1.4 | 89af8f8 | not reached: the run was still in progress when this was written | runs/release-1.4.rst |
+| 1.4 | 4df7df6 (RTL of 7e836ee, floorplan of 89af8f8) | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; the run was resumed twice at the ECO stage | runs/release-1.4.rst |
 
-The block is **signed off at release 1.2**: one uninterrupted `make -j3 signoff` in a clean checkout of commit
-b9fa6d3 ended SIGNOFF PASS, and make exited 0 after 2 h 18 min (run record release-1.2). Every own check of it
-passed (scan flush, reset, idle power at 6.9%, the floorplan and port check), and `make handoff_damaged` passed on
-its views. Release 1.2 carries the reworked list unit (DR11, run record list-rework), which brings the block from
-126,393 to 118,960 synthesized cells, and the ECO round's fix for the SRAM clock branches (efcfa24). The target of
-35,000 cells for the node unit and path manager is still not met (57,359).
+The block is **signed off at release 1.4** (commit 4df7df6): `make -j3 signoff` in a fresh clone ended
+SIGNOFF PASS with setup +18.81 ps, hold +15.2 ps at SS and +5.27 ps at FF, and a die of 47,057 um2 against the
+goal of 47,100 (run record release-1.4). That run was resumed twice at the ECO stage, whose detailed route had
+stopped on DRT-1231 until the stage learned to retry; the stages before it ran once. Every own check passed (scan
+flush, reset, idle power at 8.0%, the floorplan and port check), and `make handoff_damaged` passed on its views.
 
-Release 1.2 still has the two faults of issue 22: a schedule commit to an entry of the block in flight can corrupt
-or stall its output, and a core reset lets a descriptor in for two cycles while CTRL.enable is 0. Both are mended
-at HEAD. The output walk works from two leaf maps that the schedule controller writes at its one read of each
-entry, and the core's CTRL.enable and request synchronizers take no core reset (`make bench-hazard` shows both
-faults on the old RTL and passes on the new). The maps cost about 5,900 cells and five cycles of the (1,024, 512)
-block. Their layout, release 1.3, passed every sign-off group but the die area goal: at 47% utilization the die
-came to 47,633 um2 against 47,100. From 89af8f8 on the floorplan raises the utilization just enough for the die
-to fit (47.55% for this netlist, within the floorplan check's band of 46 to 48%).A release run of 89af8f8
-(release 1.4) was started; HEAD is not signed off until it ends SIGNOFF PASS.
+Release 1.4 carries both mends of issue 22: the output walk works from two leaf maps that the schedule controller
+writes at its one read of each entry, so a schedule commit to an entry of the block in flight cannot change,
+stretch or stop that block's output, and the core's CTRL.enable and request synchronizers take no core reset
+(`make bench-hazard` shows both faults on the old RTL and passes on the new). The maps cost about 5,900 cells and
+five cycles of the (1,024, 512) block. The floorplan raises the utilization just enough for the die to fit (47.55%
+for this netlist, within the floorplan check's band of 46 to 48%). Release 1.2 (b9fa6d3, SIGNOFF PASS) is the last
+signed-off layout without these mends. The target of 35,000 cells for the node unit and path manager is still not
+met (57,359).
 
 No ECO or metal-change script or patch stands outside the flow. The ECO round is a stage of every run, and
 runs/list-rework-attempt4.patch is an RTL experiment against 88bea65, recorded only.
@@ -51,7 +49,7 @@ ten-layer rules on our seven-layer stack, which read the middle layers' capacita
 +0.68 ps where the flow's extraction read -17.2 ps. Sign-off now extracts with the seven-layer rules and agrees
 with the flow (run record extraction-rules).
 
-What is open: the layout of HEAD through sign-off (release 1.4); the planned size of 100,000 cells and the
+What is open: the planned size of 100,000 cells and the
 list target (DR11, list-rework); and three surviving mutants whose equivalence runs were undecided
 (surviving-mutants).
 
@@ -59,23 +57,23 @@ list target (DR11, list-rework); and three surviving mutants whose equivalence r
 
 Figures of the three release runs, each from its own sign-off run and own checks.
 
-| Figure | 1.1 (da42532) | 1.2 (b9fa6d3) | 1.3 (7e836ee) |
-|---|---|---|---|
-| Synthesized cells, sign-off's count | 126,393 | 118,960 | 124,872 |
-| Node unit and path manager, synthesized (flow's count) | 64,722 | 57,359 | 57,725 |
-| Output phase and schedule control, synthesized (flow's count) | not recorded | 6,982 | 12,484 |
-| Placed cells, cell area | 128,028, 16,308 um2 | 122,141, 15,724 um2 | 130,362, 17,176 um2 |
-| Die | 47,057 um2 | 45,351 um2 | 47,633 um2 (over the goal) |
-| Setup at SS; hold at SS and FF | +4.31; +26.0 and +5.4 ps | +5.07; +27.1 and +5.90 ps | +14.25; +26.1 and +6.03 ps |
-| Busy power, of which clock | 87.3, 14.1 mW | 82.2, 11.5 mW | 82.6, 11.8 mW |
-| Idle share of standard-cell power (own check) | 6.0% | 6.9% | 8.0% |
-| (1,024, 512) block cycles at P = 4 | 2,997 | 2,997 | 3,002 |
+| Figure | 1.1 (da42532) | 1.2 (b9fa6d3) | 1.3 (7e836ee) | 1.4 (4df7df6) |
+|---|---|---|---|---|
+| Synthesized cells, sign-off's count | 126,393 | 118,960 | 124,872 | 124,872 |
+| Node unit and path manager, synthesized (flow's count) | 64,722 | 57,359 | 57,725 | not recorded |
+| Output phase and schedule control, synthesized (flow's count) | not recorded | 6,982 | 12,484 | not recorded |
+| Placed cells, cell area | 128,028, 16,308 um2 | 122,141, 15,724 um2 | 130,362, 17,176 um2 | 130,680, 17,194 um2 |
+| Die | 47,057 um2 | 45,351 um2 | 47,633 um2 (over the goal) | 47,057 um2 |
+| Setup at SS; hold at SS and FF | +4.31; +26.0 and +5.4 ps | +5.07; +27.1 and +5.90 ps | +14.25; +26.1 and +6.03 ps | +18.81; +15.2 and +5.27 ps |
+| Busy power, of which clock | 87.3, 14.1 mW | 82.2, 11.5 mW | 82.6, 11.8 mW | 82.4, 11.7 mW |
+| Idle share of standard-cell power (own check) | 6.0% | 6.9% | 8.0% | 8.0% |
+| (1,024, 512) block cycles at P = 4 | 2,997 | 2,997 | 3,002 | 3,002 |
 
 ## Targets
 
-Figures come from the release-1.2 run (commit b9fa6d3, one `make signoff` in a clean checkout), the signed-off
-release, unless the row says otherwise. Release 1.3 (7e836ee, the RTL at HEAD apart from the floorplan's sizing
-rule) met every row below but the die area; its figures are in runs/release-1.3.rst.
+Figures come from the release-1.2 run (commit b9fa6d3, one `make signoff` in a clean checkout) unless the row says
+otherwise; they were not yet moved to release 1.4. Release 1.4 (4df7df6, the signed-off release) met every row of
+its sign-off run and own checks; its figures are in runs/release-1.4.rst and the table above.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
