@@ -120,3 +120,6 @@ the new hazard bench 80 s, bench and coverage 67 s, then mutants 442 s. Two layo
 release-1.3) ran beside it, so the machine was loaded. This machine runs the flow about twice as fast as the one
 of the third run, and that, not a change of the flow, brings CI within its 20-minute aim. On a machine like the
 earlier ones CI would still take over 20 minutes.
+
+The project's CI ran ``bash .ci/run`` on commit 23f27dc, which it reported as passed in 887 s (14.8 minutes).
+Its log was not kept, so the parts were not timed and the machine's load is not known.

@@ -1,8 +1,9 @@
 Release 1.4
 ===========
 
-Release 1.4 is the layout of the RTL of release 1.3 (the issue-22 mends) with the floorplan's new sizing rule,
-which raises the utilization above 47% only as far as the die area goal needs. It ended **SIGNOFF PASS**::
+Release 1.4 is the layout of the RTL of release 1.3 (the output walk's leaf maps and the unreset CTRL.enable and
+request synchronizers) with the floorplan's new sizing rule, which raises the utilization above 47% only as far as
+the die area goal needs. It ended **SIGNOFF PASS**::
 
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -143,10 +144,23 @@ runs/signoff.csv holds this run's recorded figures (``--record``).
 Own checks
 ----------
 
-Every own check passed on this run's final database: the floorplan, scan, port and SLVT check (22.7% SLVT, nine
-chains of 1,653 or 1,654 flops and one of 382), the scan flush through all nine chains, the reset simulation and
+Every own check passed on this run's final database: the floorplan, scan, port and SLVT check (22.7% SLVT, eight core
+chains of 1,653 or 1,654 flops and one ring chain of 382), the scan flush through all nine chains, the reset simulation and
 the idle power check (8.0% against the limit of 15%). ``make -j3 handoff_damaged`` wrote and read back every view
 and saw each of its five damaged copies fail.
+
+Bench at P = 8
+--------------
+
+``make bench-p8`` ran once in a fresh clone of commit 23f27dc, whose RTL is that of this release, after
+``make setup``::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 33 s
+    figures: bench_busy_start_ns=18820 bench_busy_end_ns=40030 bench_block_cycles=2306 bench_pe_count=8 ...
+
+The (1,024, 512) block takes 2,306 cycles at P = 8, so 2,306 + 1,600 = 3,906 against the goal of 4,400. No layout
+was made at P = 8.
 
 Not checked
 -----------

@@ -68,3 +68,17 @@ What went unchecked: no proof for any of the three, and no miter for mutant 16. 
 source by hand from the tool's netlist, not by reading the tool's ``mutated.v`` itself. The P = 8 configuration
 was not run, and we made no new bench case because we found no port-visible effect at P = 4. The miter starts both
 copies from zeros and leaves reset as a free input, as the sign-off proofs do.
+
+Numbering from commit 5809a31 on
+---------------------------------
+
+The leaf-map code moved the lane copies of the schedule controller down by 70 lines, and the mutant check now
+numbers mutant 109 as 110. Its run on commit 23f27dc (``signoff run --only design,bench,coverage,mutants``)
+passed 2 of 2 items and names the same three survivors::
+
+    note: survivor 6 (all): rtl/pdec_fg_array.sv:101: '!hold' stuck at 1, in the logic of core.fg_array.out_word
+    note: survivor 110 (control): rtl/pdec_sched_ctrl.sv:779: bit 4 of the value after 'end else if (!hold) begin'
+          stuck at 1 in 'if (rst || blk_start) begin', in the logic of core.control.pe_lane
+
+Bit 4 of ``pe_lane`` is the load of lane 2, side 0, and the lines around 779 are the lines around 709 before
+5809a31, unchanged. The equivalence run above was made on the RTL before 5809a31 and was not repeated.
