@@ -460,10 +460,13 @@ node unit and the path manager together is not met.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wider east to west, sized for 47% utilization of the core by the synthesized
-cells and the macros. With 14,355 um2 of cells and 5,946 um2 of macros from the synthesis at P = 4 of commit
-c9b2a08, the core is 254.34 by 169.56 um and the die 260.82 by 173.88 um (45,351 um2). Release 1.1 had 15,096 um2
-of cells and a die of 265.68 by 177.12 um. Data flows from west to east.
+The outline is a 3:2 rectangle, wider east to west. The floorplan stage sizes the core for 47% utilization by
+the synthesized cells and the macros, and rounds it to whole rows and sites; the die adds 3.24 um at the west and
+east edges and 2.16 um at the north and south for the pins. Where 47% would make the die larger than the die area
+goal of 47,100 um2, the stage raises the utilization in steps of 0.05% until the die fits, and stops with an error
+past 48%, the top of the floorplan check's band. For the netlist of release 1.4, 15,375 um2 of cells and 5,946 um2
+of macros, the rule stops at 47.55%: the core is 259.20 by 172.80 um at 47.60% and the die 265.68 by 177.12 um
+(47,057 um2). Data flows from west to east.
 
 ::
 

@@ -132,9 +132,10 @@ The hand-off views of this database were written and read back, and each damaged
 Not checked
 -----------
 
-- The RTL of this release still has the two faults of issue 22: a schedule commit to an entry of the block in
-  flight can corrupt or stall its output, and a core reset lets a descriptor in for two cycles while CTRL.enable
-  is 0. They are mended from commit 5809a31 on, and release 1.3 is the layout of the mended RTL.
+- The RTL of this release still has two faults: a schedule commit to an entry of the block in flight can corrupt or
+  stall its output, and a core reset lets a descriptor in for two cycles while CTRL.enable is 0. They are mended
+  from commit 5809a31 on, by the output walk's leaf maps and the unreset CTRL.enable and request synchronizers, and
+  release 1.3 is the layout of the mended RTL.
 - The final stage's report_clock_skew prints 341 ps of "setup skew" on one path; it was not examined. Sign-off's
   clock checks pass, with a skew of 60.4 ps at the registers and a port skew of 17.5 ps.
 - The channels between the north and south SRAM banks stay largely empty of cells, as in the first run.

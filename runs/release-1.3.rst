@@ -1,13 +1,14 @@
 Release 1.3
 ===========
 
-Release 1.3 is the layout of the RTL mended for issue 22. The output walk no longer reads the schedule a second
-time: it works from two leaf maps that the schedule controller writes at its one read of each entry. The core's
-CTRL.enable and request synchronizers no longer take the core reset. The release run is one uninterrupted
-``make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` in a fresh ``git clone`` of commit 7e836ee, with
-build/ linked to an empty folder, started at 03:56 UTC beside the release-1.2 run. Make exited 2 at 06:19 UTC,
-after 2 h 22 min. Every stage, every own check and every sign-off group passed but one: the die is 47,633 um2
-against the specification's goal of 47,100 um2, so the run ended SIGNOFF FAIL::
+Release 1.3 is the layout of the RTL with the output walk's leaf maps and the unreset CTRL.enable and request
+synchronizers. The output walk no longer reads the schedule a second time: it works from two leaf maps that the
+schedule controller writes at its one read of each entry. The core's CTRL.enable and request synchronizers no
+longer take the core reset. The release run is one uninterrupted ``make -j3 signoff SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record`` in a fresh ``git clone`` of commit 7e836ee, with build/ linked to an empty folder, started
+at 03:56 UTC beside the release-1.2 run. Make exited 2 at 06:19 UTC, after 2 h 22 min. Every stage, every own check
+and every sign-off group passed but one: the die is 47,633 um2 against the specification's goal of 47,100 um2, so
+the run ended SIGNOFF FAIL::
 
     FAIL  goals        1 of 2 items passed, 0 s
             fail die_area_um2: 47633 (at most 47100)

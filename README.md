@@ -27,35 +27,30 @@ the schedule RAM at the north centre. The routed picture of each full run is in 
 | 1.4 | 4df7df6 (RTL of 7e836ee, floorplan of 89af8f8) | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; the run was resumed twice at the ECO stage | runs/release-1.4.rst |
 
 The block is **signed off at release 1.4** (commit 4df7df6): `make -j3 signoff` in a fresh clone ended
-SIGNOFF PASS with setup +18.81 ps, hold +15.2 ps at SS and +5.27 ps at FF, and a die of 47,057 um2 against the
-goal of 47,100 (run record release-1.4). That run was resumed twice at the ECO stage, whose detailed route had
-stopped on DRT-1231 until the stage learned to retry; the stages before it ran once. Every own check passed (scan
-flush, reset, idle power at 8.0%, the floorplan and port check), and `make handoff_damaged` passed on its views.
+SIGNOFF PASS, and every own check passed (run record release-1.4, figures under Targets). That run was resumed
+twice at the ECO stage; the stages before it ran once.
 
-Release 1.4 carries both mends of issue 22: the output walk works from two leaf maps that the schedule controller
-writes at its one read of each entry, so a schedule commit to an entry of the block in flight cannot change,
-stretch or stop that block's output, and the core's CTRL.enable and request synchronizers take no core reset
-(`make bench-hazard` shows both faults on the old RTL and passes on the new). The maps cost about 5,900 cells and
-five cycles of the (1,024, 512) block. The floorplan raises the utilization just enough for the die to fit (47.55%
-for this netlist, within the floorplan check's band of 46 to 48%). Release 1.2 (b9fa6d3, SIGNOFF PASS) is the last
-signed-off layout without these mends. The target of 35,000 cells for the node unit and path manager is still not
-met (57,359).
+The output walk works from two leaf maps of 1,024 bits, the leaves that carry output bits and the first leaf of
+every forking node, which the decoder fills a row of 32 leaves at a time as it reads the schedule entries. It
+reads each entry of a block once, so a schedule commit takes effect for the block in flight only if it lands
+before its entry is read; one that lands later cannot change, stretch or stop that block's output. The core's CTRL.enable and
+request synchronizers take no core reset, so the synchronized CTRL.enable follows the register through a core
+reset and no descriptor is taken while it is 0. `make bench-hazard` sweeps schedule commits over a block in
+flight and CTRL.enable across a core reset, at P = 4 and P = 8. The floorplan stage sizes the core for 47%
+utilization and raises it in steps of 0.05%, up to 48%, where the die would otherwise exceed the goal of
+47,100 um2 (doc/plan.rst, Floorplan).
 
 No ECO or metal-change script or patch stands outside the flow. The ECO round is a stage of every run, and
-runs/list-rework-attempt4.patch is an RTL experiment against 88bea65, recorded only.
+runs/list-rework-attempt4.patch is an RTL experiment against 88bea65, recorded only. Sign-off extracts with the
+kit's seven-layer rules, as the flow does (run record extraction-rules).
 
-Release 1.0 was not signed off, and its setup figure was wrong. Its sign-off run extracted with the kit's
-ten-layer rules on our seven-layer stack, which read the middle layers' capacitance low, and passed setup at
-+0.68 ps where the flow's extraction read -17.2 ps. Sign-off now extracts with the seven-layer rules and agrees
-with the flow (run record extraction-rules).
-
-What is open: the planned size of 100,000 cells and the
-list target (DR11, list-rework); and three surviving mutants whose equivalence runs were undecided
-(surviving-mutants).
+What is open: the planned size of 100,000 cells and the list target of 35,000 cells for the node unit and path
+manager (57,359), with pending rows (DR11, list-rework); and three surviving mutants whose equivalence runs were
+undecided or not written (surviving-mutants).
 
 ## Changes since release 1.1
 
-Figures of the three release runs, each from its own sign-off run and own checks.
+Figures of the release runs, each from its own sign-off run and own checks.
 
 | Figure | 1.1 (da42532) | 1.2 (b9fa6d3) | 1.3 (7e836ee) | 1.4 (4df7df6) |
 |---|---|---|---|---|
@@ -71,37 +66,36 @@ Figures of the three release runs, each from its own sign-off run and own checks
 
 ## Targets
 
-Figures come from the release-1.2 run (commit b9fa6d3, one `make signoff` in a clean checkout) unless the row says
-otherwise; they were not yet moved to release 1.4. Release 1.4 (4df7df6, the signed-off release) met every row of
-its sign-off run and own checks; its figures are in runs/release-1.4.rst and the table above.
+Every figure comes from the release-1.4 run (commit 4df7df6) and its own checks, as run record release-1.4
+gives them, unless the row names another run. Where that run recorded no figure, the row says so.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns | met, +5.07 ps in the sign-off run, +5.1 ps by the flow's own extraction | release-1.2 |
-| Hold at SS and FF in both modes, 8 ps uncertainty | 0 ps | met, +27.1 ps at SS and +5.90 ps at FF | release-1.2 |
-| Ring clock and scan shift | 10 ns | met, +5.42 ns | release-1.2 |
-| Slew and capacitance | 320 ps, Liberty's capacitance | met on every pin at SS, TT and FF in both modes | release-1.2 |
-| Clock slew, skew and port skew | as locked | 34.8 ps clock slew, 60.4 ps skew, 17.5 ps port skew; pass | release-1.2 |
-| (1,024, 512) block cycles + 200 x PE count | 4,400 | 2,997 + 800 = 3,797 at P = 4; 3,002 + 800 = 3,802 at HEAD (2,306 + 1,600 = 3,906 at P = 8, make bench-p8) | bench run workload |
-| Die area (locked goal) | 47,100 um2 | 260.82 x 173.88 um, 45,351 um2 (release 1.3: 47,633 um2, missed) | release-1.2 |
-| Planned size | about 50,000 placed cells | 122,141 placed cells, 118,960 synthesized (open, DR11; 124,872 synthesized at HEAD) | release-1.2 |
-| Synthesized cells (locked planned size 100,000) | 150,000 | 118,960 | release-1.2 |
-| SLVT share (own check) | 32% of cells | 23.6% | make final_check, release-1.2 |
-| Outline and starting utilization (own check) | 3:2 at 47% | 254.34 x 169.56 um core at 47.07%, 50.7% after routing | make final_check, release-1.2 |
-| Pin edges | LLR west, output east, ring north | as placed, held by the floorplan check | CI, make final_check |
-| Port buffers (own check) | one buffer on every port | pass, each input drives one buffer alone and each output is driven by one alone | make final_check, release-1.2 |
-| Layers | M1 to M7 | seven-layer kit copy; no GDS shape above M7 | release-1.2, make handoff |
-| Router violations and DRC | none | 0 after detailed route and after the ECO round; 0 DRC violations in the sign-off run | release-1.2 |
-| Idle power (own check) | 15% of full load | 6.9%, 1.978 mW idle against 28.748 mW busy, standard cells at TT on the final netlist and extraction (8.0% in release 1.3) | make idle_power, release-1.2 |
-| Busy power | estimate | 82.2 mW, of which 53.4 mW are the SRAM estimates and 11.5 mW the clock | release-1.2 |
-| Static IR drop | 2.5% per rail | 1.67% (11.7 mV at 0.7 V), fed over the M7 pins | release-1.2 |
-| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 6, 16 and 109 (110 from 5809a31 on, the same mutant at its new line) stay listed, since the equivalence runs of 6 and 109 were undecided (runs/surviving-mutants.rst) | release-1.2, CI |
-| Scan shift through every chain (own script) | 9 chains pass, fails on a broken chain | 8 core chains of 1,386 or 1,387 flops and one ring chain of 382 pass on the final netlist | make scan_flush, release-1.2 |
-| No control output unknown after reset, four-state (own script) | none | llr_ready, dec_valid, dec_last and ring_out_valid known after both resets and after a core reset from idle | make reset, release-1.2 and release-1.3 |
-| Coverage of the RTL by the testbench | 90% of lines and branches | 99.95% of lines, 99.66% of branches | release-1.2 |
-| Gate-level runs of the bench on the final netlist | pass | 24 of 24 | release-1.2 |
-| Hand-off views (own check) | read back, models within 3 ps of the flat block | pass at SS, TT and FF, and each damaged copy fails | make handoff_damaged, release-1.2 |
-| CI run time | 20 minutes | 13.4 minutes from a clean checkout of 7e836ee on the current machine with two layout runs beside it; 23.2 on the machine before it, idle | runs/ci-time.rst |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns | met, +18.81 ps in the sign-off run, +18.8 ps by the flow's own extraction in the ECO round | release-1.4 |
+| Hold at SS and FF in both modes, 8 ps uncertainty | 0 ps | met, +15.2 ps at SS and +5.27 ps at FF | release-1.4 |
+| Ring clock and scan shift | 10 ns | met: the sign-off run's slack group passed; the ring clock's slack was not recorded | release-1.4 |
+| Slew and capacitance | 320 ps, Liberty's capacitance | met: the sign-off run's electrical group passed; the worst pins were not recorded | release-1.4 |
+| Clock slew, skew and port skew | as locked | 43.5 ps clock slew, 43.4 ps skew, 20.8 ps port skew; pass | release-1.4 |
+| (1,024, 512) block cycles + 200 x PE count | 4,400 | 3,002 + 800 = 3,802 at P = 4; 2,306 + 1,600 = 3,906 at P = 8 (`make bench-p8` on 23f27dc, the same RTL) | release-1.4 |
+| Die area (locked goal) | 47,100 um2 | 265.68 x 177.12 um, 47,057 um2 | release-1.4 |
+| Planned size | about 50,000 placed cells | 130,680 placed cells, 124,872 synthesized (open, DR11) | release-1.4 |
+| Synthesized cells (locked planned size 100,000) | 150,000 | 124,872 | release-1.4 |
+| SLVT share (own check) | 32% of cells | 22.7% | make final_check, release-1.4 |
+| Outline and starting utilization (own check) | 3:2 at 47% | 259.20 x 172.80 um core at 47.60%, raised from 47% by the floorplan's sizing rule to meet the die goal, within the floorplan check's band of 46 to 48%; 51.5% after routing | make final_check, release-1.4 |
+| Pin edges | LLR west, output east, ring north | as placed, held by the floorplan check | make final_check, release-1.4 |
+| Port buffers (own check) | one buffer on every port | pass, each input drives one buffer alone and each output is driven by one alone | make final_check, release-1.4 |
+| Layers | M1 to M7 | seven-layer kit copy; the final stage's check found no GDS shape above M7 | release-1.4 |
+| Router violations and DRC | none | 0 after detailed route and after the ECO round's route; the sign-off run's drc group passed, its violation count not recorded | release-1.4 |
+| Idle power (own check) | 15% of full load | 8.0%, 2.331 mW idle against 29.112 mW busy, standard cells at TT on the final netlist and extraction | make idle_power, release-1.4 |
+| Busy power | estimate | 82.4 mW, of which 53.3 mW are the SRAM estimates and 11.7 mW the clock | release-1.4 |
+| Static IR drop | 2.5% per rail | 2.27% on VDD (15.9 mV at 0.7 V, worst at an SRAM clock feed cell on the north edge), 1.52% on VSS | release-1.4 |
+| Testbench mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (93.3%, 95.0%); survivors 6, 16 and 110 stay listed (runs/surviving-mutants.rst) | release-1.4 |
+| Scan shift through every chain (own script) | 9 chains pass, fails on a broken chain | 8 core chains of 1,653 or 1,654 flops and one ring chain of 382 pass on the final netlist | make scan_flush, release-1.4 |
+| No control output unknown after reset, four-state (own script) | none | llr_ready, dec_valid, dec_last and ring_out_valid known after both resets and after a core reset from idle | make reset, release-1.4 |
+| Coverage of the RTL by the testbench | 90% of lines and branches | 99.95% of lines, 99.66% of branches | release-1.4 |
+| Gate-level runs of the bench on the final netlist | pass | the sign-off run's gatesim group passed; the run count was not recorded | release-1.4 |
+| Hand-off views (own check) | read back, models within 3 ps of the flat block | pass at SS, TT and FF, and each of the five damaged copies fails | make handoff_damaged, release-1.4 |
+| CI run time | 20 minutes | 14.8 minutes for the CI run of 23f27dc | runs/ci-time.rst |
 
 ## Using it
 
