@@ -199,8 +199,8 @@ uncertainty. Before the clock tree, clocks are ideal and hold is not judged. Are
      - 17,108
      - 128,796
    * - `release-1.4 <release-1.4.rst>`_
-     - 4df7df6
-     - final: routed, ECO round (resumed twice on DRT-1231), filled, GDS, full sign-off run (SIGNOFF PASS), own checks, hand-off views
+     - 4df7df6; clean make of 23f27dc
+     - final: routed, ECO round (resumed twice on DRT-1231), filled, GDS, full sign-off run (SIGNOFF PASS), own checks, hand-off views; the clean make ran without a stop and gave the same figures
      - +18.81 (sign-off), +18.8 (own extraction)
      - 0
      - +15.2 at SS, +5.27 at FF

@@ -30,8 +30,10 @@ on an otherwise idle machine. It was not one uninterrupted make:
    stage, and then the final stage, the sign-off run and every own check. The retry removed the wire of
    ``net22832`` and the second route ended with 0 violations.
 
-A clean make of 4df7df6 stamps the same inputs for every stage up to the route, so it rebuilds this result; that
-clean make was not run. ``make -j3 handoff_damaged`` ran in the same checkout once the final stage had finished.
+A clean make of 4df7df6 stamps the same inputs for every stage up to the route, so it rebuilds this result.
+``make -j3 handoff_damaged`` ran in the same checkout once the final stage had finished. A later clean make of
+23f27dc, whose flow, RTL and constraints are those of 4df7df6, ran without a stop and rebuilt the same figures
+(Clean make of 23f27dc, below).
 
 .. image:: release-1.4-routed.png
    :width: 600
@@ -144,10 +146,57 @@ runs/signoff.csv holds this run's recorded figures (``--record``).
 Own checks
 ----------
 
-Every own check passed on this run's final database: the floorplan, scan, port and SLVT check (22.7% SLVT, eight core
-chains of 1,653 or 1,654 flops and one ring chain of 382), the scan flush through all nine chains, the reset simulation and
-the idle power check (8.0% against the limit of 15%). ``make -j3 handoff_damaged`` wrote and read back every view
-and saw each of its five damaged copies fail.
+Every own check passed on this run's final database: the floorplan, scan, port and SLVT check (22.7% SLVT, eight
+core chains of 1,653 or 1,654 flops and one ring chain of 382), the scan flush through all nine chains, the reset
+simulation and the idle power check (8.0% against the limit of 15%). ``make -j3 handoff_damaged`` wrote and read
+back every view and saw each of its five damaged copies fail.
+
+Clean make of 23f27dc
+---------------------
+
+``make -j3 signoff SIGNOFF_JOBS=10`` in a fresh ``git clone`` of commit 23f27dc, with build/ linked to an empty
+folder, ran from 18:38 to 20:49 UTC (2 h 11 min) without a stop, then ``make -j3 handoff_damaged``. Commit 23f27dc
+differs from 4df7df6 only in the README, the run records, runs/signoff.csv and the pending list. A bench run, a
+mutant run and a CI run shared the machine with the stages from synthesis to global route. Without ``--record`` the
+sign-off run compares its figures with runs/signoff.csv, which holds this release's::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every stage gave the figures of the release run: the floorplan's 47.60%, the clock tree's -160.3 ps before repair
+and 2,555 hold buffers, the route's 0 violations, the same DRT-1231 stop in the ECO round on the same pin, mended
+by the retry on ``net22832``, and +18.8 ps, +15.3 and +5.3 ps after it. The sign-off figures are equal to the
+release run's in every figure of the table above, and every own check passed again with the same figures. Its
+routed and placed pictures are the same files, byte for byte, as the two above. Stage times were synthesis 152 s,
+floorplan to power grid 98 s, global placement 254 s, placement and stitching 230 s, clock tree 650 s, global route
+1,180 s, detailed route 2,138 s, ECO round 1,467 s and final 290 s.
+
+The figures that the release run did not record, from this run's report (build/signoff/full/report.json) and
+``make reports``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean make of 23f27dc
+   * - Setup slack at SS: ring_clk in func mode (``make reports``), shift mode (sign-off)
+     - +5,492.5 ps, ring_in_valid to ring_node.ring_out_data[5]; +5.47 ns
+   * - Worst slew and capacitance (sign-off, both modes)
+     - 271.2 ps at SS on the root clock gate's SE pin (limit 320 ps); 17.86 fF of 23.04 fF at FF
+   * - DRC
+     - 0 violations in 98 of the die's 486 windows; 34,664 markers in 16 rules that stock blocks break too, not
+       judged by sign-off
+   * - Gate-level runs of the bench
+     - 24 of 24, twelve tests on the synthesized and twelve on the final netlist
+   * - Scan chains (sign-off's scan check)
+     - 1,654, 1,653, 1,654, 1,653, 1,653, 1,654, 1,653 and 1,653 flops on chains 0 to 7, 382 on chain 8
+
+Where the VDD drop lies: of the 314,837 VDD nodes in the sign-off run's IR voltage file, the 15 that drop more
+than 12 mV all lie within 2 um of (121.9, 174.7), in the top two rows of the core at the east end of a row
+segment that stops at 122.42 um, at the west halo of the schedule RAM (placed at 124.48 um). The four SRAM clock
+feed cells (west, east, north and south), a core_clk delay buffer and a scan output buffer sit there together;
+the worst node, 15.9 mV, is on the east feed cell and the delay buffer. The worst VSS drop, 10.6 mV, is at a stage
+bank in the north row.
 
 Bench at P = 8
 --------------
@@ -165,10 +214,9 @@ was made at P = 8.
 Not checked
 -----------
 
-- The run was resumed twice at the eco stage (above); no clean make of 4df7df6 was run.
 - Why the router found no access point on the SRAM's write address pin was not traced. The retry that mended it
-  has run once, on this block.
-- The static IR drop rose from 1.42% to 2.27% on VDD, with its worst point at an SRAM clock feed cell on the
-  north edge; the cause was not looked into. The limit is 2.5%.
+  has run twice, in the release run and in the clean make, both times on this pin of this block.
+- The static IR drop rose from 1.42% to 2.27% on VDD (limit 2.5%). Where the drop lies was read in the clean make
+  (below); why the grid feeds that corner weakly, and how release 1.3 placed the same cells, were not looked into.
 - Hold at SS fell from +26.1 to +15.2 ps; the paths were not compared with release 1.3's.
 - The 2,555 hold buffers of the clock tree stage (2,306 in release 1.3, 1,188 in release 1.2) were not traced.

@@ -26,9 +26,10 @@ the schedule RAM at the north centre. The routed picture of each full run is in 
 | 1.3 | 7e836ee | SIGNOFF FAIL: goals, die 47,633 um2 against 47,100; 27 passed, every timing, physical and function group among them | runs/release-1.3.rst |
 | 1.4 | 4df7df6 (RTL of 7e836ee, floorplan of 89af8f8) | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; the run was resumed twice at the ECO stage | runs/release-1.4.rst |
 
-The block is **signed off at release 1.4** (commit 4df7df6): `make -j3 signoff` in a fresh clone ended
-SIGNOFF PASS, and every own check passed (run record release-1.4, figures under Targets). That run was resumed
-twice at the ECO stage; the stages before it ran once.
+The block is **signed off at release 1.4** (commit 4df7df6): `make -j3 signoff` in a fresh clone ended SIGNOFF
+PASS, and every own check passed (run record release-1.4, figures under Targets). That run was resumed twice at the
+ECO stage; the stages before it ran once. A later clean make of 23f27dc, with the same flow, RTL and constraints,
+ran without a stop, ended SIGNOFF PASS and gave the same figures.
 
 The output walk works from two leaf maps of 1,024 bits, the leaves that carry output bits and the first leaf of
 every forking node, which the decoder fills a row of 32 leaves at a time as it reads the schedule entries. It
@@ -66,15 +67,16 @@ Figures of the release runs, each from its own sign-off run and own checks.
 
 ## Targets
 
-Every figure comes from the release-1.4 run (commit 4df7df6) and its own checks, as run record release-1.4
-gives them, unless the row names another run. Where that run recorded no figure, the row says so.
+Every figure comes from the release-1.4 run (commit 4df7df6) and its own checks, as run record release-1.4 gives
+them, unless the row names another run. Where that run recorded no figure, the row says so and gives the figure of
+the clean make of 23f27dc, which rebuilt the same layout (run record release-1.4, Clean make of 23f27dc).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns | met, +18.81 ps in the sign-off run, +18.8 ps by the flow's own extraction in the ECO round | release-1.4 |
 | Hold at SS and FF in both modes, 8 ps uncertainty | 0 ps | met, +15.2 ps at SS and +5.27 ps at FF | release-1.4 |
-| Ring clock and scan shift | 10 ns | met: the sign-off run's slack group passed; the ring clock's slack was not recorded | release-1.4 |
-| Slew and capacitance | 320 ps, Liberty's capacitance | met: the sign-off run's electrical group passed; the worst pins were not recorded | release-1.4 |
+| Ring clock and scan shift | 10 ns | met, the sign-off run's slack group passed; the slack not recorded in the release run; in the clean make, +5,492.5 ps on ring_clk in func mode and +5.47 ns in shift mode | release-1.4, clean make |
+| Slew and capacitance | 320 ps, Liberty's capacitance | met on every pin at SS, TT and FF in both modes; the worst pins not recorded in the release run; in the clean make, 271.2 ps and 17.86 fF of 23.04 fF | release-1.4, clean make |
 | Clock slew, skew and port skew | as locked | 43.5 ps clock slew, 43.4 ps skew, 20.8 ps port skew; pass | release-1.4 |
 | (1,024, 512) block cycles + 200 x PE count | 4,400 | 3,002 + 800 = 3,802 at P = 4; 2,306 + 1,600 = 3,906 at P = 8 (`make bench-p8` on 23f27dc, the same RTL) | release-1.4 |
 | Die area (locked goal) | 47,100 um2 | 265.68 x 177.12 um, 47,057 um2 | release-1.4 |
@@ -85,7 +87,7 @@ gives them, unless the row names another run. Where that run recorded no figure,
 | Pin edges | LLR west, output east, ring north | as placed, held by the floorplan check | make final_check, release-1.4 |
 | Port buffers (own check) | one buffer on every port | pass, each input drives one buffer alone and each output is driven by one alone | make final_check, release-1.4 |
 | Layers | M1 to M7 | seven-layer kit copy; the final stage's check found no GDS shape above M7 | release-1.4 |
-| Router violations and DRC | none | 0 after detailed route and after the ECO round's route; the sign-off run's drc group passed, its violation count not recorded | release-1.4 |
+| Router violations and DRC | none | 0 after detailed route and after the ECO round's route; the sign-off run's drc group passed, its count not recorded; 0 DRC violations in the clean make | release-1.4, clean make |
 | Idle power (own check) | 15% of full load | 8.0%, 2.331 mW idle against 29.112 mW busy, standard cells at TT on the final netlist and extraction | make idle_power, release-1.4 |
 | Busy power | estimate | 82.4 mW, of which 53.3 mW are the SRAM estimates and 11.7 mW the clock | release-1.4 |
 | Static IR drop | 2.5% per rail | 2.27% on VDD (15.9 mV at 0.7 V, worst at an SRAM clock feed cell on the north edge), 1.52% on VSS | release-1.4 |
@@ -93,7 +95,7 @@ gives them, unless the row names another run. Where that run recorded no figure,
 | Scan shift through every chain (own script) | 9 chains pass, fails on a broken chain | 8 core chains of 1,653 or 1,654 flops and one ring chain of 382 pass on the final netlist | make scan_flush, release-1.4 |
 | No control output unknown after reset, four-state (own script) | none | llr_ready, dec_valid, dec_last and ring_out_valid known after both resets and after a core reset from idle | make reset, release-1.4 |
 | Coverage of the RTL by the testbench | 90% of lines and branches | 99.95% of lines, 99.66% of branches | release-1.4 |
-| Gate-level runs of the bench on the final netlist | pass | the sign-off run's gatesim group passed; the run count was not recorded | release-1.4 |
+| Gate-level runs of the bench on the final netlist | pass | the sign-off run's gatesim group passed, its count not recorded; 24 of 24 in the clean make | release-1.4, clean make |
 | Hand-off views (own check) | read back, models within 3 ps of the flat block | pass at SS, TT and FF, and each of the five damaged copies fails | make handoff_damaged, release-1.4 |
 | CI run time | 20 minutes | 14.8 minutes for the CI run of 23f27dc | runs/ci-time.rst |
 
