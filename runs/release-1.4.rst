@@ -190,6 +190,14 @@ The figures that the release run did not record, from this run's report (build/s
      - 24 of 24, twelve tests on the synthesized and twelve on the final netlist
    * - Scan chains (sign-off's scan check)
      - 1,654, 1,653, 1,654, 1,653, 1,653, 1,654, 1,653 and 1,653 flops on chains 0 to 7, 382 on chain 8
+   * - Routed wire on M7 (sign-off)
+     - 6,110 um of 1,152,839 um
+   * - Hand-off models (``make handoff``): late arcs shifted to the flat timing, by up to
+     - 11.26 ps at SS, 12.20 ps at TT, 12.70 ps at FF
+   * - Hand-off models: early arc ahead of the late one
+     - 8.59 to 26.01 ps at SS, 6.74 to 17.40 ps at TT, 5.36 to 13.37 ps at FF
+   * - Hand-off read-back: model minus flat slack, 280 port checks a corner
+     - within -0.01 to +0.01 ps at every corner; each of the five damaged copies fails
 
 Where the VDD drop lies: of the 314,837 VDD nodes in the sign-off run's IR voltage file, the 15 that drop more
 than 12 mV all lie within 2 um of (121.9, 174.7), in the top two rows of the core at the east end of a row
