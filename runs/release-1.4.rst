@@ -190,6 +190,8 @@ The figures that the release run did not record, from this run's report (build/s
      - 24 of 24, twelve tests on the synthesized and twelve on the final netlist
    * - Scan chains (sign-off's scan check)
      - 1,654, 1,653, 1,654, 1,653, 1,653, 1,654, 1,653 and 1,653 flops on chains 0 to 7, 382 on chain 8
+   * - Synthesized cells by unit (flow's count, cells_by_unit.txt)
+     - node unit 20,729 and path manager 36,996 (57,725); output phase 6,590 and schedule control 5,894 (12,484)
    * - Routed wire on M7 (sign-off)
      - 6,110 um of 1,152,839 um
    * - Hand-off models (``make handoff``): late arcs shifted to the flat timing, by up to

@@ -32,22 +32,22 @@ ECO stage; the stages before it ran once. A later clean make of 23f27dc, with th
 ran without a stop, ended SIGNOFF PASS and gave the same figures.
 
 The output walk works from two leaf maps of 1,024 bits, the leaves that carry output bits and the first leaf of
-every forking node, which the decoder fills a row of 32 leaves at a time as it reads the schedule entries. It
-reads each entry of a block once, so a schedule commit takes effect for the block in flight only if it lands
-before its entry is read; one that lands later cannot change, stretch or stop that block's output. The core's CTRL.enable and
-request synchronizers take no core reset, so the synchronized CTRL.enable follows the register through a core
-reset and no descriptor is taken while it is 0. `make bench-hazard` sweeps schedule commits over a block in
-flight and CTRL.enable across a core reset, at P = 4 and P = 8. The floorplan stage sizes the core for 47%
-utilization and raises it in steps of 0.05%, up to 48%, where the die would otherwise exceed the goal of
-47,100 um2 (doc/plan.rst, Floorplan).
+every forking node, which the decoder fills a row of 32 leaves at a time as it reads the schedule entries. It reads
+each entry of a block once, so a schedule commit takes effect for the block in flight only if it lands before its
+entry is read; one that lands later cannot change, stretch or stop that block's output. The core's CTRL.enable and
+request synchronizers take no core reset, so the synchronized CTRL.enable follows the register through a core reset
+and no descriptor is taken while it is 0. `make bench-hazard` sweeps schedule commits over a block in flight and
+CTRL.enable across a core reset, at P = 4 and P = 8. The floorplan stage sizes the core for 47% utilization and
+raises it in steps of 0.05%, up to 48%, where the die would otherwise exceed the goal of 47,100 um2 (doc/plan.rst,
+Floorplan).
 
 No ECO or metal-change script or patch stands outside the flow. The ECO round is a stage of every run, and
 runs/list-rework-attempt4.patch is an RTL experiment against 88bea65, recorded only. Sign-off extracts with the
 kit's seven-layer rules, as the flow does (run record extraction-rules).
 
 What is open: the planned size of 100,000 cells and the list target of 35,000 cells for the node unit and path
-manager (57,359), with pending rows (DR11, list-rework); and three surviving mutants whose equivalence runs were
-undecided or not written (surviving-mutants).
+manager (57,725 in release 1.4), with pending rows (DR11, list-rework); and three surviving mutants whose
+equivalence runs were undecided or not written (surviving-mutants).
 
 ## Changes since release 1.1
 
@@ -56,8 +56,8 @@ Figures of the release runs, each from its own sign-off run and own checks.
 | Figure | 1.1 (da42532) | 1.2 (b9fa6d3) | 1.3 (7e836ee) | 1.4 (4df7df6) |
 |---|---|---|---|---|
 | Synthesized cells, sign-off's count | 126,393 | 118,960 | 124,872 | 124,872 |
-| Node unit and path manager, synthesized (flow's count) | 64,722 | 57,359 | 57,725 | not recorded |
-| Output phase and schedule control, synthesized (flow's count) | not recorded | 6,982 | 12,484 | not recorded |
+| Node unit and path manager, synthesized (flow's count) | 64,722 | 57,359 | 57,725 | not recorded; 57,725 in the clean make of 23f27dc |
+| Output phase and schedule control, synthesized (flow's count) | not recorded | 6,982 | 12,484 | not recorded; 12,484 in the clean make of 23f27dc |
 | Placed cells, cell area | 128,028, 16,308 um2 | 122,141, 15,724 um2 | 130,362, 17,176 um2 | 130,680, 17,194 um2 |
 | Die | 47,057 um2 | 45,351 um2 | 47,633 um2 (over the goal) | 47,057 um2 |
 | Setup at SS; hold at SS and FF | +4.31; +26.0 and +5.4 ps | +5.07; +27.1 and +5.90 ps | +14.25; +26.1 and +6.03 ps | +18.81; +15.2 and +5.27 ps |
