@@ -215,11 +215,11 @@ Two readings of this run's reports, made after it and changing nothing:
   stage bank's write data pin. Release 1.3 did not record its worst hold paths, so the fall from +26.1 ps at SS
   was not traced further.
 - The final stage's ``report_clock_skew`` (final/clock_skew.txt) gives 398.14 ps of setup skew on core_clk, from
-  the core reset synchronizer's second flop (clock latency 502.10 ps) to the root clock gate's clock pin
-  (138.96 ps), plus 35 ps of uncertainty. The root gate stands at the top of the tree and takes the synchronized
-  reset as an enable term, so its clock pin arrives earlier than any register's by design; the report counts it as
-  a capture pin, while sign-off's skew of 43.4 ps is taken over the registers. The path's own setup slack was not
-  read.
+  the core reset synchronizer's second flop (clock latency 502.10 ps) to the root clock gate's clock pin (138.96
+  ps), plus 35 ps of uncertainty. The root gate stands at the top of the tree and takes the synchronized reset as
+  an enable term, so its clock pin arrives earlier than any register's by design; the report counts it as a capture
+  pin, while sign-off's skew of 43.4 ps is taken over the 13,632 clock pins of the registers and macros. The path's
+  own setup slack was not read.
 
 Bench at P = 8
 --------------
@@ -240,7 +240,7 @@ Not checked
 - Why the router found no access point on the SRAM's write address pin was not traced. The retry that mended it
   has run twice, in the release run and in the clean make, both times on this pin of this block.
 - The static IR drop rose from 1.42% to 2.27% on VDD (limit 2.5%). Where the drop lies was read in the clean make
-  (below); why the grid feeds that corner weakly, and how release 1.3 placed the same cells, were not looked into.
+  (above); why the grid feeds that corner weakly, and how release 1.3 placed the same cells, were not looked into.
 - Hold at SS fell from +26.1 to +15.2 ps; the worst path is now a scan input port path (Clean make of 23f27dc),
   and release 1.3's paths were not recorded, so they were not compared.
 - The 2,555 hold buffers of the clock tree stage (2,306 in release 1.3, 1,188 in release 1.2) were not traced.
